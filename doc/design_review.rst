@@ -1,0 +1,158 @@
+Design review
+=============
+
+The implementation plan was reviewed against the requirements before design
+work began, and again later by a second reading. Each finding below is a
+failing case that the reviewers worked through the plan. The table gives
+the fix taken in the specification and the test or run that covers it.
+Run names are those of the top-level testbench (``+test=NAME``) and of the
+run records.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Block scales did not follow the load order. With a contiguous FP8
+       vector, beat 1 of lane 1 took the scale of the wrong block.
+     - serious
+     - Byte order fixed (beat e div 8N, lane (e mod 8N) div 8). The scale
+       file is in the top, four entries of sixteen scales, read at issue,
+       and each column hands each lane the scales of its own block.
+     - ``scales``: FP8 VDOTs on loaded vectors with a different scale in
+       every block and entry, checked against the reference model.
+   * - 2
+     - The kit's model of ``fakeregfile_64x64`` has one address port and
+       ORs each write into the word, so 1.0 overwritten by 2.0 reads back
+       as infinity.
+     - serious
+     - The project's own 1R1W model, with the Liberty pin names, writes
+       that replace the bits under ``wmask_in``, and X on a read of the
+       word written in the same cycle.
+     - sign-off macros check (model against LEF and Liberty); ``banks``
+       overwrites accumulators with different values.
+   * - 3
+     - A VSCALE right after an FP8 VDOT changed the scales of the VDOT's
+       last beats.
+     - serious
+     - Scales are read at issue and travel with the micro-operation. No
+       VDOT micro-operation is issued in the cycle after a VSCALE beat.
+     - ``scales``: VDOT, VSCALE, VDOT back to back.
+   * - 4
+     - Counters on ``cfg_clk`` missed events of alternate core cycles.
+     - serious
+     - Registers and counters are in ``vpu_csr`` on ``clk``. Only
+       ``vpu_axil_port`` runs on ``cfg_clk`` and hands every access to
+       ``clk``.
+     - ``illegal``: illegal operations at the full link rate, in both
+       ``cfg_clk`` phases, with ``ERRORS`` read back.
+   * - 5
+     - Plain reset synchronizers left the handshakes live, or random after
+       power-up, while the logic behind them was in reset.
+     - serious
+     - Ports are gated by the same synchronized reset that resets the
+       logic behind them, so no transfer is accepted while that logic is
+       in reset. See also case 1 of the second review.
+     - ``reset_core``, ``reset_axi``, ``reset_both``, ``reset_random``:
+       no handshake completes while the synchronized reset is asserted.
+   * - 6
+     - BF16 against FP8 and the unused format code had no defined result.
+     - serious
+     - Such a VDOT is illegal: counted in ``ERRORS`` and dropped.
+     - ``illegal``: random format fields, with the drop and the count
+       checked.
+   * - 7
+     - An 86 x 64 um lane could not start at 52% once the SRAM halos were
+       counted.
+     - serious
+     - Lane about 90 x 64 um, derived with the halos, with room for SRAM
+       hold buffers.
+     - Trial placement of the lane and the floorplan check in CI.
+   * - 8
+     - The lane-count rule used synthesis counts against a placed figure
+       and skipped N = 7.
+     - serious
+     - N is 6, 7 or 8, whichever brings the placed count nearest 169,000.
+     - Trial synthesis and placement of both levels, in the run records.
+   * - 9
+     - A split beat that read the accumulator first wrote it 9 cycles after
+       the read.
+     - minor
+     - The accumulator is read in the last cycle of a beat.
+     - Lane assertion on the read to write-back distance; ``banks`` with
+       three registers in one bank.
+   * - 10
+     - North lanes in MX put their M6 tracks half a pitch off the top's.
+     - minor
+     - The floorplan script derives the spine from the track condition and
+       checks it.
+     - Floorplan script check, seen to fail on a misplaced row.
+   * - 11
+     - The cell ceilings are twice the estimates, and the sign-off size
+       check allows 1.5 times the ceiling.
+     - minor
+     - None. Synthesis settings alone move the count by half. The size is
+       held by the lane-count rule and the placed counts.
+     - Run records: synthesized and placed counts of each level.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A reset synchronizer that asserts at once changes its output at any
+       point in a cycle. Logic that is not in reset, such as the AXI4-Lite
+       port deciding SLVERR during a core reset, can see the change in one
+       flop and not in another, and the handshakes change in mid-cycle at
+       the running core.
+     - serious
+     - Both edges of each reset are synchronized on ``clk`` by two plain
+       flops. Only the synchronized reset resets state, gates the ports,
+       drives the ``cfg_clk`` gate and decides SLVERR. A waiting AXI4-Lite
+       access ends with SLVERR when the core reset is asserted. The
+       minimum reset length is 8 cycles of ``clk``.
+     - ``reset_phase``: the core reset asserted in each cycle of a
+       waiting AXI4-Lite access, which must complete with SLVERR; timing
+       of the synchronized reset as an ordinary path.
+   * - 2
+     - A core reset during a load or store left the links some beats out
+       of step, because the load-store unit kept its partial transfer.
+     - serious
+     - The specification requires the issue stage and the load-store unit
+       to drop every accepted operation and partial transfer when they
+       assert ``rst_n``. Both links restart at beat 0.
+     - ``reset_core``: reset in mid-load and mid-store, then a new load
+       and store checked against the model.
+   * - 3
+     - The top's static IR analysis would load its grid only with its own
+       cells and not with the eight lanes.
+     - serious
+     - None needed in the limits. The sign-off command adds each hardened
+       block's power from the block's own run, which includes its four
+       SRAMs at 2 mW.
+     - The top's ir check, once the top is routed.
+   * - 4
+     - The M6 track condition y0 + y1 + H = 0.032 (mod 0.32) um holds with
+       both lane rows off the top's reserved tracks.
+     - serious
+     - The floorplan also requires y0 plus the lane's reserved-track
+       offset to equal 0.016 (mod 0.32) um, and the top's rule report
+       takes the lanes' M6 signal shapes in top coordinates.
+     - Floorplan script check, seen to fail on a row that meets only the
+       first condition.

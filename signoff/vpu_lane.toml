@@ -1,0 +1,25 @@
+include = "signoff/vpu_lane.limits.toml"
+design = "designs/vpu_lane.json"
+
+[files]
+synth = "build/vpu_lane/results/asap7/vpu_lane/base/1_synth.v"
+odb = "build/vpu_lane/results/asap7/vpu_lane/base/6_final.odb"
+gds = "build/vpu_lane/results/asap7/vpu_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/vpu_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/vpu_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sram/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"

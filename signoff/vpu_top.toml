@@ -1,0 +1,31 @@
+include = "signoff/vpu_top.limits.toml"
+design = "designs/vpu_top.json"
+
+[files]
+synth = "build/vpu_top/results/asap7/vpu_top/base/1_synth.v"
+odb = "build/vpu_top/results/asap7/vpu_top/base/6_final.odb"
+gds = "build/vpu_top/results/asap7/vpu_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/vpu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/vpu_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sram/fakeregfile_64x64.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs, each taken through a two-flop synchronizer on clk"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
