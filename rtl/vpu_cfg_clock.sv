@@ -1,0 +1,28 @@
+module vpu_cfg_clock (
+  input  logic clk,
+  input  logic core_rst_n,
+  input  logic axi_rst_n,
+  input  logic scan_en,
+  output logic cfg_clk,
+  output logic cfg_phase
+);
+
+  // the gate enable is this flop alone, so cfg_phase can be the same flop and
+  // match cfg_clk in every cycle; it stays high while both resets are asserted
+  // so that cfg_clk then runs at the clk rate
+  logic toggle;
+
+  always_ff @(posedge clk) begin
+    toggle <= !toggle || (!core_rst_n && !axi_rst_n);
+  end
+
+  vpu_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (toggle),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  assign cfg_phase = toggle;
+
+endmodule

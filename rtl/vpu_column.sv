@@ -1,0 +1,194 @@
+module vpu_column (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        uop_valid,
+  input  logic [1:0]  uop_kind,
+  input  logic [4:0]  uop_vd,
+  input  logic [4:0]  uop_vs1,
+  input  logic [4:0]  uop_vs2,
+  input  logic [2:0]  uop_beat,
+  input  logic [2:0]  uop_read,
+  input  logic        uop_fire,
+  input  logic        uop_clear,
+  input  logic [1:0]  uop_fmt1,
+  input  logic [1:0]  uop_fmt2,
+  input  logic [7:0]  uop_south_scale1,
+  input  logic [7:0]  uop_south_scale2,
+  input  logic [7:0]  uop_north_scale1,
+  input  logic [7:0]  uop_north_scale2,
+  input  logic [3:0]  uop_flag_clear,
+
+  input  logic        ld_capture,
+  input  logic [63:0] ld_south,
+  input  logic [63:0] ld_north,
+  output logic [63:0] ld_stage_south,
+  output logic [63:0] ld_stage_north,
+
+  input  logic        st_ready,
+  output logic        st_valid,
+  output logic [63:0] st_south,
+  output logic [63:0] st_north,
+
+  output logic        lane_rst_n,
+  output logic        lane_uop_valid,
+  output logic [1:0]  lane_uop_kind,
+  output logic [4:0]  lane_uop_vd,
+  output logic [4:0]  lane_uop_vs1,
+  output logic [4:0]  lane_uop_vs2,
+  output logic [2:0]  lane_uop_beat,
+  output logic [2:0]  lane_uop_read,
+  output logic        lane_uop_fire,
+  output logic        lane_uop_clear,
+  output logic [1:0]  lane_uop_fmt1,
+  output logic [1:0]  lane_uop_fmt2,
+  output logic [3:0]  lane_uop_flag_clear,
+  output logic [7:0]  south_scale1,
+  output logic [7:0]  south_scale2,
+  output logic [7:0]  north_scale1,
+  output logic [7:0]  north_scale2,
+  output logic [63:0] south_ld_data,
+  output logic [63:0] north_ld_data,
+  input  logic [63:0] south_st_data,
+  input  logic [63:0] north_st_data,
+  input  logic [3:0]  south_flags,
+  input  logic [3:0]  north_flags,
+
+  output logic [3:0]  flags
+);
+
+  localparam logic [1:0] KIND_LOAD = 2'd1;
+  localparam logic [1:0] KIND_STORE = 2'd2;
+
+  // lane reset
+  always_ff @(posedge clk) begin
+    lane_rst_n <= rst_n;
+  end
+
+  // micro-operation stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_uop_valid <= 1'b0;
+      lane_uop_flag_clear <= '0;
+    end
+    else begin
+      lane_uop_valid <= uop_valid;
+      lane_uop_flag_clear <= uop_flag_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (uop_valid) begin
+      lane_uop_kind <= uop_kind;
+      lane_uop_vd <= uop_vd;
+      lane_uop_vs1 <= uop_vs1;
+      lane_uop_vs2 <= uop_vs2;
+      lane_uop_beat <= uop_beat;
+      lane_uop_read <= uop_read;
+      lane_uop_fire <= uop_fire;
+      lane_uop_clear <= uop_clear;
+      lane_uop_fmt1 <= uop_fmt1;
+      lane_uop_fmt2 <= uop_fmt2;
+      south_scale1 <= uop_south_scale1;
+      south_scale2 <= uop_south_scale2;
+      north_scale1 <= uop_north_scale1;
+      north_scale2 <= uop_north_scale2;
+    end
+  end
+
+  // load data, stage 1 at the transfer and stage 2 with the load uop
+  always_ff @(posedge clk) begin
+    if (ld_capture) begin
+      ld_stage_south <= ld_south;
+      ld_stage_north <= ld_north;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (uop_valid && uop_kind == KIND_LOAD) begin
+      south_ld_data <= ld_stage_south;
+      north_ld_data <= ld_stage_north;
+    end
+  end
+
+  // store data leaves the lanes four edges after the store uop reaches this stage
+  logic [2:0] store_delay;
+  logic       capture;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      store_delay <= '0;
+    else
+      store_delay <= {store_delay[1:0], lane_uop_valid && lane_uop_kind == KIND_STORE};
+  end
+
+  assign capture = store_delay[2];
+
+  // store buffer: a head register that drives st_data and a backlog of seven
+  logic [127:0] head_data;
+  logic         head_valid;
+  logic [127:0] backlog [7];
+  logic [2:0]   backlog_read;
+  logic [2:0]   backlog_write;
+  logic [2:0]   backlog_count;
+  logic         take;
+  logic         head_free;
+  logic         backlog_empty;
+  logic         refill;
+  logic         bypass;
+  logic         keep;
+
+  assign st_valid = head_valid && rst_n;
+  assign st_south = head_data[63:0];
+  assign st_north = head_data[127:64];
+
+  assign take = st_valid && st_ready;
+  assign head_free = !head_valid || take;
+  assign backlog_empty = backlog_count == 3'd0;
+  assign refill = head_free && !backlog_empty;
+  assign bypass = head_free && backlog_empty && capture;
+  assign keep = capture && !bypass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      backlog_read <= '0;
+      backlog_write <= '0;
+      backlog_count <= '0;
+    end
+    else begin
+      head_valid <= refill || bypass || !head_free;
+      if (refill)
+        backlog_read <= backlog_read == 3'd6 ? 3'd0 : backlog_read + 3'd1;
+      if (keep)
+        backlog_write <= backlog_write == 3'd6 ? 3'd0 : backlog_write + 3'd1;
+      if (keep && !refill)
+        backlog_count <= backlog_count + 3'd1;
+      if (refill && !keep)
+        backlog_count <= backlog_count - 3'd1;
+    end
+  end
+
+  // the entry at backlog_write is free whenever a beat arrives, so it is
+  // written even when the beat goes straight to the head
+  always_ff @(posedge clk) begin
+    if (capture)
+      backlog[backlog_write] <= {north_st_data, south_st_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill)
+      head_data <= backlog[backlog_read];
+    else if (bypass)
+      head_data <= {north_st_data, south_st_data};
+  end
+
+  // flags of both lanes
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      flags <= '0;
+    else
+      flags <= south_flags | north_flags;
+  end
+
+endmodule
