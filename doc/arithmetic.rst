@@ -48,15 +48,15 @@ Special results
 
 Specials are decided before the sum, in this order.
 
-1. NaN if any operand of the beat is NaN (vs1, vs2 or C element, including
-   every element of the DPU's word, used or not), or, for FP8, if s1 or s2
-   is 0xFF. The invalid flag is not raised.
+1. NaN if any operand of the beat is NaN (an element of vs1 or vs2, or C
+   when the clear flag is 0), or, for FP8, if s1 or s2 is 0xFF. The
+   invalid flag is not raised. With the clear flag, C is +0 whatever vd
+   holds.
 2. NaN with the invalid flag if a product is infinity times zero, or if the
    infinite terms (infinite products and C) do not all have the same sign.
 3. Infinity of that sign if any term is infinite. No flag is raised.
 
-Every NaN result is 0x7FC00000. In BF16, the two elements of a DPU's word
-are both used. In FP8, the four are.
+Every NaN result is 0x7FC00000.
 
 Finite sum
 ----------
@@ -75,11 +75,16 @@ and the term contributes (-1)^S_t x (2 A_t + J_t) to the integer sum
 
     P = sum over non-zero terms of (-1)^S_t x (2 A_t + J_t)
 
-whose unit has weight 2^(X - F - 1). Note that A_t is exact whenever the
-term lies within the field, and the sticky bit is jammed into one bit
-below it, so a borrow from a dropped part rounds correctly.
+whose unit has weight 2^(X - F - 1). A_t is exact whenever the term lies
+within the field, and the sticky bit is jammed into one bit below it. Note
+that the result is not always the correctly rounded exact sum. Where a sum
+cancels so far that the leading one of P is at bit 24 or lower, the jam
+bit becomes the guard bit, and the result can lie up to 0.75 ulp from the
+exact sum (E4M3 0x01 x 0x01 at scale 127 with C = 0xB5000005 gives
+0x365FFFFE). Where jam bits of opposite sign cancel, P can be 0 while the
+exact sum is not. Both are the defined results of the unit.
 
-If P is 0, the result is +0. Otherwise the result sign is that of P, and
+If P is 0, the result is +0 with no flag. Otherwise the result sign is that of P, and
 the magnitude |P| x 2^(X - F - 1) is rounded to FP32 once:
 
 * L is the position of the leading one of |P|, and E = L + X - F - 1 is

@@ -21,33 +21,30 @@ module vpu_dpu (
   output logic        out_inexact
 );
 
-  // Terms are numbered 0 for the accumulator and 1 to 4 for the products.
-  // Alignment exponents are kept as X + 280, which is at least 2 for a
-  // non-zero term, and a zero term carries 0 so that it never wins.
+  // fp8 drops the cross partial products, so one array gives two 4-bit
+  // products, that of the high nibbles in the high byte
+  function automatic logic [15:0] multiply(logic [7:0] a, logic [7:0] b, logic split);
+    logic [7:0] row;
 
-  function automatic logic [4:0] trailing_zeros8(logic [7:0] value);
-    trailing_zeros8 = 5'd0;
-    for (int i = 7; i >= 0; i--) begin
-      if (value[i]) begin
-        trailing_zeros8 = 5'(i);
+    multiply = '0;
+    for (int j = 0; j < 8; j++) begin
+      row = {8{b[j]}} & a;
+      if (split) begin
+        row = row & ((j < 4) ? 8'h0F : 8'hF0);
       end
+      multiply = multiply + (16'(row) << j);
     end
   endfunction
 
-  function automatic logic [4:0] trailing_zeros24(logic [23:0] value);
-    trailing_zeros24 = 5'd0;
-    for (int i = 23; i >= 0; i--) begin
-      if (value[i]) begin
-        trailing_zeros24 = 5'(i);
-      end
-    end
+  function automatic logic [36:0] majority(logic [36:0] x, logic [36:0] y, logic [36:0] z);
+    majority = (x & y) | (x & z) | (y & z);
   endfunction
 
-  function automatic logic [5:0] leading_zeros36(logic [35:0] value);
-    leading_zeros36 = 6'd36;
+  function automatic logic [5:0] leading_zeros(logic [35:0] value);
+    leading_zeros = 6'd36;
     for (int i = 0; i < 36; i++) begin
       if (value[i]) begin
-        leading_zeros36 = 6'(35 - i);
+        leading_zeros = 6'(35 - i);
       end
     end
   endfunction
@@ -105,8 +102,7 @@ module vpu_dpu (
     .gated_clk   (clk_p6)
   );
 
-  // ---- stage 2: unpack, exponent sums, products, specials ----
-
+  // stage 2: unpack, exponent sums, products, specials
   logic fp8;
   logic a_e5m2;
   logic b_e5m2;
@@ -128,20 +124,24 @@ module vpu_dpu (
   for (genvar i = 0; i < 2; i++) begin : g_bf16
     logic [7:0] a_field;
     logic [7:0] b_field;
+    logic [6:0] a_fraction;
+    logic [6:0] b_fraction;
 
     assign a_field = in_a[16*i+7 +: 8];
     assign b_field = in_b[16*i+7 +: 8];
-    assign a_bf16_significand[i] = {|a_field, in_a[16*i +: 7]};
-    assign b_bf16_significand[i] = {|b_field, in_b[16*i +: 7]};
+    assign a_fraction = in_a[16*i +: 7];
+    assign b_fraction = in_b[16*i +: 7];
+    assign a_bf16_significand[i] = {|a_field, a_fraction};
+    assign b_bf16_significand[i] = {|b_field, b_fraction};
     assign a_bf16_exponent[i] = {a_field[7:1], a_field[0] | ~|a_field};
     assign b_bf16_exponent[i] = {b_field[7:1], b_field[0] | ~|b_field};
-    assign a_bf16_nan[i] = &a_field & |in_a[16*i +: 7];
-    assign b_bf16_nan[i] = &b_field & |in_b[16*i +: 7];
-    assign a_bf16_inf[i] = &a_field & ~|in_a[16*i +: 7];
-    assign b_bf16_inf[i] = &b_field & ~|in_b[16*i +: 7];
+    assign a_bf16_nan[i] = &a_field & |a_fraction;
+    assign b_bf16_nan[i] = &b_field & |b_fraction;
+    assign a_bf16_inf[i] = &a_field & ~|a_fraction;
+    assign b_bf16_inf[i] = &b_field & ~|b_fraction;
   end
 
-  // fp8 elements, exponent offset 7 for E4M3 and 0 for E5M2
+  // fp8 elements, E4M3 exponent offset by 7 to share the E5M2 bias
   logic [3:0][3:0] a_fp8_significand;
   logic [3:0][3:0] b_fp8_significand;
   logic [3:0][4:0] a_fp8_exponent;
@@ -152,34 +152,33 @@ module vpu_dpu (
   logic [3:0]      b_fp8_inf;
 
   for (genvar i = 0; i < 4; i++) begin : g_fp8
-    logic [7:0] a_byte;
-    logic [7:0] b_byte;
+    logic [6:0] a_bits;
+    logic [6:0] b_bits;
     logic [4:0] a_e5;
     logic [4:0] b_e5;
     logic [3:0] a_e4;
     logic [3:0] b_e4;
 
-    assign a_byte = in_a[8*i +: 8];
-    assign b_byte = in_b[8*i +: 8];
-    assign a_e5 = a_byte[6:2];
-    assign b_e5 = b_byte[6:2];
-    assign a_e4 = a_byte[6:3];
-    assign b_e4 = b_byte[6:3];
+    assign a_bits = in_a[8*i +: 7];
+    assign b_bits = in_b[8*i +: 7];
+    assign a_e5 = a_bits[6:2];
+    assign b_e5 = b_bits[6:2];
+    assign a_e4 = a_bits[6:3];
+    assign b_e4 = b_bits[6:3];
 
-    assign a_fp8_significand[i] = a_e5m2 ? {1'b0, |a_e5, a_byte[1:0]} : {|a_e4, a_byte[2:0]};
-    assign b_fp8_significand[i] = b_e5m2 ? {1'b0, |b_e5, b_byte[1:0]} : {|b_e4, b_byte[2:0]};
-    assign a_fp8_exponent[i] = a_e5m2 ? {a_e5[4:1], a_e5[0] | ~|a_e5} : {1'b0, a_e4[3:1], a_e4[0] | ~|a_e4} + 5'd7;
-    assign b_fp8_exponent[i] = b_e5m2 ? {b_e5[4:1], b_e5[0] | ~|b_e5} : {1'b0, b_e4[3:1], b_e4[0] | ~|b_e4} + 5'd7;
-    assign a_fp8_nan[i] = a_e5m2 ? (&a_e5 & |a_byte[1:0]) : &a_byte[6:0];
-    assign b_fp8_nan[i] = b_e5m2 ? (&b_e5 & |b_byte[1:0]) : &b_byte[6:0];
-    assign a_fp8_inf[i] = a_e5m2 & &a_e5 & ~|a_byte[1:0];
-    assign b_fp8_inf[i] = b_e5m2 & &b_e5 & ~|b_byte[1:0];
+    assign a_fp8_significand[i] = a_e5m2 ? {1'b0, |a_e5, a_bits[1:0]} : {|a_e4, a_bits[2:0]};
+    assign b_fp8_significand[i] = b_e5m2 ? {1'b0, |b_e5, b_bits[1:0]} : {|b_e4, b_bits[2:0]};
+    assign a_fp8_exponent[i] = a_e5m2 ? {a_e5[4:1], a_e5[0] | ~|a_e5}
+                                      : {1'b0, a_e4[3:1], a_e4[0] | ~|a_e4} + 5'd7;
+    assign b_fp8_exponent[i] = b_e5m2 ? {b_e5[4:1], b_e5[0] | ~|b_e5}
+                                      : {1'b0, b_e4[3:1], b_e4[0] | ~|b_e4} + 5'd7;
+    assign a_fp8_nan[i] = a_e5m2 ? (&a_e5 & |a_bits[1:0]) : &a_bits;
+    assign b_fp8_nan[i] = b_e5m2 ? (&b_e5 & |b_bits[1:0]) : &b_bits;
+    assign a_fp8_inf[i] = a_e5m2 & &a_e5 & ~|a_bits[1:0];
+    assign b_fp8_inf[i] = b_e5m2 & &b_e5 & ~|b_bits[1:0];
   end
 
-  // product operands; the fp8 significand of slots 0 and 1 sits in the top
-  // nibble so that its product lands in the top byte of the 16-bit product
-  logic [1:0][7:0] a_wide;
-  logic [1:0][7:0] b_wide;
+  // product slots
   logic [3:0][7:0] a_exponent;
   logic [3:0][7:0] b_exponent;
   logic [3:0]      a_sign;
@@ -190,14 +189,12 @@ module vpu_dpu (
   logic [3:0]      b_inf;
 
   for (genvar i = 0; i < 2; i++) begin : g_wide
-    assign a_wide[i] = fp8 ? {a_fp8_significand[i], 4'd0} : a_bf16_significand[i];
-    assign b_wide[i] = fp8 ? {b_fp8_significand[i], 4'd0} : b_bf16_significand[i];
     assign a_exponent[i] = fp8 ? {3'd0, a_fp8_exponent[i]} : a_bf16_exponent[i];
     assign b_exponent[i] = fp8 ? {3'd0, b_fp8_exponent[i]} : b_bf16_exponent[i];
     assign a_sign[i] = fp8 ? in_a[8*i+7] : in_a[16*i+15];
     assign b_sign[i] = fp8 ? in_b[8*i+7] : in_b[16*i+15];
-    assign a_zero[i] = ~|a_wide[i];
-    assign b_zero[i] = ~|b_wide[i];
+    assign a_zero[i] = fp8 ? ~|a_fp8_significand[i] : ~|a_bf16_significand[i];
+    assign b_zero[i] = fp8 ? ~|b_fp8_significand[i] : ~|b_bf16_significand[i];
     assign a_inf[i] = fp8 ? a_fp8_inf[i] : a_bf16_inf[i];
     assign b_inf[i] = fp8 ? b_fp8_inf[i] : b_bf16_inf[i];
   end
@@ -207,49 +204,43 @@ module vpu_dpu (
     assign b_exponent[i] = {3'd0, b_fp8_exponent[i]};
     assign a_sign[i] = in_a[8*i+7];
     assign b_sign[i] = in_b[8*i+7];
-    assign a_zero[i] = ~fp8 | ~|a_fp8_significand[i];
-    assign b_zero[i] = ~fp8 | ~|b_fp8_significand[i];
+    assign a_zero[i] = !fp8 | ~|a_fp8_significand[i];
+    assign b_zero[i] = !fp8 | ~|b_fp8_significand[i];
     assign a_inf[i] = fp8 & a_fp8_inf[i];
     assign b_inf[i] = fp8 & b_fp8_inf[i];
   end
 
-  // products
+  // array 0 serves slots 0 and 2, array 1 slots 1 and 3
+  logic [1:0][15:0] product;
   logic [1:0][15:0] product_wide;
   logic [3:2][7:0]  product_narrow;
-  logic [3:2][3:0]  a_narrow;
-  logic [3:2][3:0]  b_narrow;
 
-  assign product_wide[0] = a_wide[0] * b_wide[0];
-  assign product_wide[1] = a_wide[1] * b_wide[1];
+  for (genvar i = 0; i < 2; i++) begin : g_multiply
+    logic [7:0] a_operand;
+    logic [7:0] b_operand;
 
-  // BF16 leaves the narrow slots at zero
-  for (genvar i = 2; i < 4; i++) begin : g_narrow_product
-    assign a_narrow[i] = {4{fp8}} & a_fp8_significand[i];
-    assign b_narrow[i] = {4{fp8}} & b_fp8_significand[i];
-    assign product_narrow[i] = a_narrow[i] * b_narrow[i];
+    assign a_operand = fp8 ? {a_fp8_significand[i], a_fp8_significand[i+2]} : a_bf16_significand[i];
+    assign b_operand = fp8 ? {b_fp8_significand[i], b_fp8_significand[i+2]} : b_bf16_significand[i];
+    assign product[i] = multiply(a_operand, b_operand, fp8);
+    assign product_wide[i] = {product[i][15:8], product[i][7:0] & {8{!fp8}}};
+    assign product_narrow[i+2] = product[i][7:0] & {8{fp8}};
   end
 
-  // product exponents: X + 280 = Ea + Eb + 28 (BF16) or Ea + Eb + s1 + s2
-  // (FP8), with the E4M3 offset already in Ea and Eb
+  // alignment exponents are kept as X + 280, at least 2 for a non-zero
+  // term, and a zero term carries 0 so that it never sets X
   logic [8:0]      exponent_base;
   logic [3:0]      product_zero;
   logic [3:0]      product_sign;
   logic [3:0][9:0] product_align;
-  logic [3:0][4:0] product_zeros;
 
   assign exponent_base = fp8 ? {1'b0, in_scale1} + {1'b0, in_scale2} : 9'd28;
 
   for (genvar i = 0; i < 4; i++) begin : g_product
     assign product_zero[i] = a_zero[i] | b_zero[i];
     assign product_sign[i] = a_sign[i] ^ b_sign[i];
-    assign product_align[i] = {10{!product_zero[i]}} & ({2'd0, a_exponent[i]} + {2'd0, b_exponent[i]} + {1'b0, exponent_base});
+    assign product_align[i] = {10{!product_zero[i]}}
+                            & ({2'd0, a_exponent[i]} + {2'd0, b_exponent[i]} + {1'b0, exponent_base});
   end
-
-  // sticky threshold: a term shifted right by more than this loses a one
-  assign product_zeros[0] = trailing_zeros8(a_wide[0]) + trailing_zeros8(b_wide[0]) + 5'd16;
-  assign product_zeros[1] = trailing_zeros8(a_wide[1]) + trailing_zeros8(b_wide[1]) + 5'd16;
-  assign product_zeros[2] = trailing_zeros8({4'd0, a_narrow[2]}) + trailing_zeros8({4'd0, b_narrow[2]}) + 5'd24;
-  assign product_zeros[3] = trailing_zeros8({4'd0, a_narrow[3]}) + trailing_zeros8({4'd0, b_narrow[3]}) + 5'd24;
 
   // accumulator
   logic [7:0]  c_field;
@@ -260,7 +251,6 @@ module vpu_dpu (
   logic        c_inf;
   logic        c_sign;
   logic [9:0]  c_align;
-  logic [4:0]  c_zeros;
 
   assign c_field = in_c[30:23];
   assign c_fraction = in_c[22:0];
@@ -270,9 +260,8 @@ module vpu_dpu (
   assign c_inf = !in_clear & &c_field & ~|c_fraction;
   assign c_sign = !in_clear & in_c[31];
   assign c_align = {10{!c_zero}} & ({2'd0, c_field[7:1], c_field[0] | ~|c_field} + 10'd154);
-  assign c_zeros = trailing_zeros24(c_significand) + 5'd8;
 
-  // specials, in the order of the arithmetic rules
+  // specials
   logic       any_nan;
   logic [3:0] product_inf;
   logic [3:0] product_invalid;
@@ -299,7 +288,6 @@ module vpu_dpu (
   logic             special_sign_p2;
   logic [4:0]       term_sign_p2;
   logic [4:0][9:0]  term_align_p2;
-  logic [4:0][4:0]  term_zeros_p2;
   logic [23:0]      significand_c_p2;
   logic [1:0][15:0] product_wide_p2;
   logic [3:2][7:0]  product_narrow_p2;
@@ -311,50 +299,28 @@ module vpu_dpu (
     special_sign_p2 <= negative_inf | negative_zero;
     term_sign_p2 <= {product_sign & ~product_zero, c_sign & !c_zero};
     term_align_p2 <= {product_align, c_align};
-    term_zeros_p2 <= {product_zeros, c_zeros};
     significand_c_p2 <= c_significand;
     product_wide_p2 <= product_wide;
     product_narrow_p2 <= product_narrow;
   end
 
-  // ---- stage 3: largest exponent and shift of each term ----
-
-  logic [4:0][4:0] not_below;
-  logic [4:0]      largest;
+  // stage 3: largest exponent, shift of each term
+  logic [9:0]      align_low;
+  logic [9:0]      align_high;
+  logic [9:0]      align_four;
   logic [9:0]      align_max;
   logic [4:0][9:0] distance;
   logic [4:0][5:0] shift;
 
-  // term i is the largest when no earlier term is as large and no later
-  // term is larger, so exactly one term wins
-  always_comb begin
-    not_below = '0;
-    for (int i = 0; i < 5; i++) begin
-      for (int j = i + 1; j < 5; j++) begin
-        not_below[i][j] = term_align_p2[i] >= term_align_p2[j];
-      end
-    end
-    for (int i = 0; i < 5; i++) begin
-      largest[i] = 1'b1;
-      for (int j = 0; j < 5; j++) begin
-        if (j < i) begin
-          largest[i] &= !not_below[j][i];
-        end
-        if (j > i) begin
-          largest[i] &= not_below[i][j];
-        end
-      end
-    end
-    align_max = '0;
-    for (int i = 0; i < 5; i++) begin
-      align_max |= {10{largest[i]}} & term_align_p2[i];
-    end
-  end
+  assign align_low = (term_align_p2[0] > term_align_p2[1]) ? term_align_p2[0] : term_align_p2[1];
+  assign align_high = (term_align_p2[2] > term_align_p2[3]) ? term_align_p2[2] : term_align_p2[3];
+  assign align_four = (align_low > align_high) ? align_low : align_high;
+  assign align_max = (align_four > term_align_p2[4]) ? align_four : term_align_p2[4];
 
-  // a zero term gets no shift so that it adds nothing and sets no sticky
+  // shifts of 32 and more clear the field and saturate
   for (genvar t = 0; t < 5; t++) begin : g_shift
     assign distance[t] = align_max - term_align_p2[t];
-    assign shift[t] = {6{|term_align_p2[t]}} & (distance[t][5:0] | {6{|distance[t][9:6]}});
+    assign shift[t] = distance[t][5:0] | {6{|distance[t][9:6]}};
   end
 
   logic             special_nan_p3;
@@ -362,7 +328,6 @@ module vpu_dpu (
   logic             special_inf_p3;
   logic             special_sign_p3;
   logic [4:0]       term_sign_p3;
-  logic [4:0][4:0]  term_zeros_p3;
   logic [4:0][5:0]  shift_p3;
   logic [9:0]       align_max_p3;
   logic [23:0]      significand_c_p3;
@@ -375,7 +340,6 @@ module vpu_dpu (
     special_inf_p3 <= special_inf_p2;
     special_sign_p3 <= special_sign_p2;
     term_sign_p3 <= term_sign_p2;
-    term_zeros_p3 <= term_zeros_p2;
     shift_p3 <= shift;
     align_max_p3 <= align_max;
     significand_c_p3 <= significand_c_p2;
@@ -383,8 +347,7 @@ module vpu_dpu (
     product_narrow_p3 <= product_narrow_p2;
   end
 
-  // ---- stage 4: alignment into the 32-bit field, sticky, carry-save sum ----
-
+  // stage 4: alignment into the 32-bit field, jam bits, carry-save sum
   logic [4:0][31:0] field;
   logic [4:0][31:0] aligned;
   logic [4:0]       jam;
@@ -396,13 +359,16 @@ module vpu_dpu (
   assign field[3] = {product_narrow_p3[2], 24'd0};
   assign field[4] = {product_narrow_p3[3], 24'd0};
 
-  // a negative term is inverted here and its +1 goes into a free carry bit
   for (genvar t = 0; t < 5; t++) begin : g_align
     assign aligned[t] = field[t] >> shift_p3[t];
-    assign jam[t] = shift_p3[t] > {1'b0, term_zeros_p3[t]};
-    assign term[t] = {4'd0, aligned[t], jam[t]} ^ {37{term_sign_p3[t]}};
+    assign jam[t] = |(field[t] & ~({32{1'b1}} << shift_p3[t]));
+    assign term[t] = {4'd0, {aligned[t], jam[t]} ^ {33{term_sign_p3[t]}}};
   end
 
+  // a negative term is inverted in 33 bits, its +1 goes into a free carry
+  // bit and the sign extension of all of them is added once as -count x 2^33
+  logic [2:0]  negative_count;
+  logic [3:0]  extension;
   logic [36:0] sum_a;
   logic [36:0] carry_a;
   logic [36:0] sum_b;
@@ -411,19 +377,24 @@ module vpu_dpu (
   logic [36:0] carry_c;
   logic [36:0] sum_d;
   logic [36:0] carry_d;
+  logic [36:0] extra;
+
+  assign negative_count = 3'(term_sign_p3[0]) + 3'(term_sign_p3[1]) + 3'(term_sign_p3[2])
+                        + 3'(term_sign_p3[3]) + 3'(term_sign_p3[4]);
+  assign extension = 4'd0 - {1'b0, negative_count};
+  assign extra = {extension, 32'd0, term_sign_p3[1]};
 
   assign sum_a = term[0] ^ term[1] ^ term[2];
-  assign carry_a = {(term[0][35:0] & term[1][35:0]) | (term[0][35:0] & term[2][35:0]) | (term[1][35:0] & term[2][35:0]), term_sign_p3[0]};
-  assign sum_b = term[3] ^ term[4] ^ {36'd0, term_sign_p3[1]};
-  assign carry_b = {(term[3][35:0] & term[4][35:0]) | ({35'd0, term_sign_p3[1]} & (term[3][35:0] | term[4][35:0])), term_sign_p3[2]};
+  assign carry_a = (majority(term[0], term[1], term[2]) << 1) | 37'(term_sign_p3[0]);
+  assign sum_b = term[3] ^ term[4] ^ extra;
+  assign carry_b = (majority(term[3], term[4], extra) << 1) | 37'(term_sign_p3[2]);
   assign sum_c = sum_a ^ carry_a ^ sum_b;
-  assign carry_c = {(sum_a[35:0] & carry_a[35:0]) | (sum_a[35:0] & sum_b[35:0]) | (carry_a[35:0] & sum_b[35:0]), term_sign_p3[3]};
+  assign carry_c = (majority(sum_a, carry_a, sum_b) << 1) | 37'(term_sign_p3[3]);
   assign sum_d = sum_c ^ carry_c ^ carry_b;
-  assign carry_d = {(sum_c[35:0] & carry_c[35:0]) | (sum_c[35:0] & carry_b[35:0]) | (carry_c[35:0] & carry_b[35:0]), term_sign_p3[4]};
+  assign carry_d = (majority(sum_c, carry_c, carry_b) << 1) | 37'(term_sign_p3[4]);
 
-  // subnormal limits from the largest exponent: cap = X + 128 is the left
-  // shift that brings the 2^-149 bit to the rounding point, and a negative
-  // cap becomes a right shift
+  // cap = X + 128 is the left shift that brings the 2^-149 bit to the
+  // rounding point, and below X = -128 the sum moves right instead
   logic [10:0] cap;
   logic [9:0]  depth;
   logic [5:0]  right_shift;
@@ -460,17 +431,14 @@ module vpu_dpu (
     exponent_base_p4 <= exponent_base_field;
   end
 
-  // ---- stage 5: carry-propagate add, magnitude, subnormal right shift ----
-
+  // stage 5: carry-propagate add, magnitude, right shift of tiny sums
   logic [36:0] total;
-  logic [36:0] total_negated;
   logic [35:0] magnitude;
   logic [35:0] magnitude_shifted;
   logic        shifted_out;
 
   assign total = sum_p4 + carry_p4;
-  assign total_negated = ~sum_p4 + ~carry_p4 + 37'd2;
-  assign magnitude = total[36] ? total_negated[35:0] : total[35:0];
+  assign magnitude = (total[35:0] ^ {36{total[36]}}) + {35'd0, total[36]};
   assign magnitude_shifted = magnitude >> right_shift_p4;
   assign shifted_out = |(magnitude & ~({36{1'b1}} << right_shift_p4));
 
@@ -500,9 +468,8 @@ module vpu_dpu (
     exponent_base_p5 <= exponent_base_p4;
   end
 
-  // ---- stage 6: leading-zero count and normalisation ----
-
-  // a one at the cap limits the count, so a tiny result stops at 2^-149
+  // stage 6: leading-zero count and normalisation
+  // a one planted at the cap stops the count, so a tiny sum ends at 2^-149
   logic [35:0] cap_marker;
   logic [5:0]  normalize_shift;
   logic [35:0] normalized;
@@ -510,7 +477,7 @@ module vpu_dpu (
   logic        normal;
 
   assign cap_marker = 36'h8_0000_0000 >> cap_p5;
-  assign normalize_shift = leading_zeros36(magnitude_p5 | cap_marker);
+  assign normalize_shift = leading_zeros(magnitude_p5 | cap_marker);
   assign normalized = magnitude_p5 << normalize_shift;
   assign normal = normalized[35];
   assign exponent_field = exponent_base_p5 - {4'd0, normalize_shift};
@@ -538,15 +505,16 @@ module vpu_dpu (
     sign_p6 <= sign_p5;
     zero_p6 <= zero_p5;
     tiny_p6 <= !normal;
-    huge_p6 <= normal & (exponent_field[8] | &exponent_field[7:0]);
+    huge_p6 <= normal & (exponent_field > 10'd254);
     exponent_p6 <= {8{normal}} & exponent_field[7:0];
     fraction_p6 <= normalized[34:12];
     guard_p6 <= normalized[11];
     sticky_p6 <= |normalized[10:0] | sticky_p5;
   end
 
-  // ---- stage 7: rounding, specials, packing ----
-
+  // stage 7: rounding, specials, packing
+  // a carry out of the fraction raises the exponent, which also turns a
+  // subnormal into the smallest normal and 2^128 into infinity
   logic        round_up;
   logic [30:0] rounded;
   logic        overflow;
