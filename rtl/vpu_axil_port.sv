@@ -47,7 +47,8 @@ module vpu_axil_port (
   logic [3:0]  write_strobe;
   logic [9:0]  read_index;
 
-  // the synchronized AXI reset gates every ready and valid
+  // the synchronized AXI reset gates every ready and valid, on a path from
+  // clk that has one clk period less the output budget
   assign axi_awready = awready_q && axi_rst_n;
   assign axi_wready = wready_q && axi_rst_n;
   assign axi_arready = arready_q && axi_rst_n;
@@ -133,7 +134,7 @@ module vpu_axil_port (
   assign finish = req && (ack || !core_rst_n);
   assign answered = finish && core_rst_n;
 
-  // while the core is in reset an access is answered at once
+  // while the core is in reset an access is answered at once with SLVERR
   assign start_write = idle && write_waiting && core_rst_n;
   assign refuse_write = idle && write_waiting && !core_rst_n;
   assign start_read = idle && !write_waiting && read_waiting && core_rst_n;

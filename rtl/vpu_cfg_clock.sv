@@ -7,9 +7,8 @@ module vpu_cfg_clock (
   output logic cfg_phase
 );
 
-  // the gate enable is this flop alone, so cfg_phase can be the same flop and
-  // match cfg_clk in every cycle; it stays high while both resets are asserted
-  // so that cfg_clk then runs at the clk rate
+  // cfg_phase is the gate enable itself to keep it exact in every cycle, and
+  // both resets together hold it high to run cfg_clk at the clk rate
   logic toggle;
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 module vpu_column (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        uop_valid,
   input  logic [1:0]  uop_kind,
@@ -77,41 +78,61 @@ module vpu_column (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (uop_valid) begin
-      lane_uop_kind <= uop_kind;
-      lane_uop_vd <= uop_vd;
-      lane_uop_vs1 <= uop_vs1;
-      lane_uop_vs2 <= uop_vs2;
-      lane_uop_beat <= uop_beat;
-      lane_uop_read <= uop_read;
-      lane_uop_fire <= uop_fire;
-      lane_uop_clear <= uop_clear;
-      lane_uop_fmt1 <= uop_fmt1;
-      lane_uop_fmt2 <= uop_fmt2;
-      south_scale1 <= uop_south_scale1;
-      south_scale2 <= uop_south_scale2;
-      north_scale1 <= uop_north_scale1;
-      north_scale2 <= uop_north_scale2;
-    end
+  logic clk_uop;
+
+  vpu_clock_gate u_gate_uop (
+    .clk         (clk),
+    .enable      (uop_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_uop)
+  );
+
+  always_ff @(posedge clk_uop) begin
+    lane_uop_kind <= uop_kind;
+    lane_uop_vd <= uop_vd;
+    lane_uop_vs1 <= uop_vs1;
+    lane_uop_vs2 <= uop_vs2;
+    lane_uop_beat <= uop_beat;
+    lane_uop_read <= uop_read;
+    lane_uop_fire <= uop_fire;
+    lane_uop_clear <= uop_clear;
+    lane_uop_fmt1 <= uop_fmt1;
+    lane_uop_fmt2 <= uop_fmt2;
+    south_scale1 <= uop_south_scale1;
+    south_scale2 <= uop_south_scale2;
+    north_scale1 <= uop_north_scale1;
+    north_scale2 <= uop_north_scale2;
   end
 
   // load data, stage 1 at the transfer and stage 2 with the load uop
-  always_ff @(posedge clk) begin
-    if (ld_capture) begin
-      ld_stage_south <= ld_south;
-      ld_stage_north <= ld_north;
-    end
+  logic clk_stage1;
+  logic clk_stage2;
+
+  vpu_clock_gate u_gate_stage1 (
+    .clk         (clk),
+    .enable      (ld_capture),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage1)
+  );
+
+  vpu_clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .enable      (uop_valid && uop_kind == KIND_LOAD),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage2)
+  );
+
+  always_ff @(posedge clk_stage1) begin
+    ld_stage_south <= ld_south;
+    ld_stage_north <= ld_north;
   end
 
-  always_ff @(posedge clk) begin
-    if (uop_valid && uop_kind == KIND_LOAD) begin
-      south_ld_data <= ld_stage_south;
-      north_ld_data <= ld_stage_north;
-    end
+  always_ff @(posedge clk_stage2) begin
+    south_ld_data <= ld_stage_south;
+    north_ld_data <= ld_stage_north;
   end
 
-  // store data leaves the lanes four edges after the store uop reaches this stage
+  // the lanes drive a store beat three edges after this stage holds its uop
   logic [2:0] store_delay;
   logic       capture;
 
@@ -124,7 +145,7 @@ module vpu_column (
 
   assign capture = store_delay[2];
 
-  // store buffer: a head register that drives st_data and a backlog of seven
+  // store buffer of a head register on st_data and a backlog of seven entries
   logic [127:0] head_data;
   logic         head_valid;
   logic [127:0] backlog [7];
@@ -134,6 +155,7 @@ module vpu_column (
   logic         take;
   logic         head_free;
   logic         backlog_empty;
+  logic         head_load;
   logic         refill;
   logic         bypass;
   logic         keep;
@@ -142,9 +164,11 @@ module vpu_column (
   assign st_south = head_data[63:0];
   assign st_north = head_data[127:64];
 
+  // keep st_ready two gates from the 128 head flops because it arrives late
   assign take = st_valid && st_ready;
-  assign head_free = !head_valid || take;
+  assign head_free = !head_valid || st_ready;
   assign backlog_empty = backlog_count == 3'd0;
+  assign head_load = head_free && (capture || !backlog_empty);
   assign refill = head_free && !backlog_empty;
   assign bypass = head_free && backlog_empty && capture;
   assign keep = capture && !bypass;
@@ -157,7 +181,7 @@ module vpu_column (
       backlog_count <= '0;
     end
     else begin
-      head_valid <= refill || bypass || !head_free;
+      head_valid <= head_load || (head_valid && !take);
       if (refill)
         backlog_read <= backlog_read == 3'd6 ? 3'd0 : backlog_read + 3'd1;
       if (keep)
@@ -169,18 +193,30 @@ module vpu_column (
     end
   end
 
-  // the entry at backlog_write is free whenever a beat arrives, so it is
-  // written even when the beat goes straight to the head
-  always_ff @(posedge clk) begin
-    if (capture)
-      backlog[backlog_write] <= {north_st_data, south_st_data};
+  // write every beat into the entry at backlog_write, also one that goes
+  // straight to the head, because that entry is always free
+  for (genvar i = 0; i < 7; i++) begin : entry
+    logic clk_entry;
+
+    vpu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture && backlog_write == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry)
+    );
+
+    logic [127:0] data;
+
+    always_ff @(posedge clk_entry) begin
+      data <= {north_st_data, south_st_data};
+    end
+
+    assign backlog[i] = data;
   end
 
   always_ff @(posedge clk) begin
-    if (refill)
-      head_data <= backlog[backlog_read];
-    else if (bypass)
-      head_data <= {north_st_data, south_st_data};
+    if (head_load)
+      head_data <= backlog_empty ? {north_st_data, south_st_data} : backlog[backlog_read];
   end
 
   // flags of both lanes

@@ -38,7 +38,8 @@ module vpu_csr #(
 
   localparam logic [31:0] ID_VALUE = {16'h5650, 8'd1, 8'(LANES)};
 
-  // a FLAGS clear takes this many edges to reach the lanes and come back
+  // answer a FLAGS write once its clear has reached the lanes and come back,
+  // for a following read to see the cleared flags
   localparam logic [3:0] FLAG_ROUND_TRIP = 4'd10;
 
   logic        count_enable;

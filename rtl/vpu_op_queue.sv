@@ -1,9 +1,9 @@
 module vpu_op_queue #(
-  parameter int WIDTH = 28,
-  parameter int PEEK = 6
+  parameter int WIDTH = 28
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             op_valid,
   input  logic [WIDTH-1:0] op_data,
@@ -11,13 +11,12 @@ module vpu_op_queue #(
 
   input  logic             pop,
   output logic             head_valid,
-  output logic [WIDTH-1:0] head_op,
 
-  // low bits of the head after this edge, without and with a pop
+  // head after this edge, without and with a pop
   output logic             kept_valid,
-  output logic [PEEK-1:0]  kept_op,
+  output logic [WIDTH-1:0] kept_op,
   output logic             following_valid,
-  output logic [PEEK-1:0]  following_op
+  output logic [WIDTH-1:0] following_op
 );
 
   localparam logic [3:0] DEPTH = 4'd8;
@@ -42,7 +41,7 @@ module vpu_op_queue #(
       count_next = count - 4'd1;
   end
 
-  // pointers and ready
+  // pointers and ready, which first rises at the second edge after reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_index <= '0;
@@ -62,21 +61,34 @@ module vpu_op_queue #(
     end
   end
 
-  // the free entry at write_index takes op_data whenever ready is high, so the
-  // entry enables come from registers and op_data goes straight to the flops
-  always_ff @(posedge clk) begin
-    if (ready_q)
-      entry[write_index] <= op_data;
+  // write op_data into the free entry whenever ready is high, to keep op_valid
+  // out of the gate enables
+  for (genvar i = 0; i < 8; i++) begin : slot
+    logic clk_entry;
+
+    vpu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ready_q && write_index == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry)
+    );
+
+    logic [WIDTH-1:0] data;
+
+    always_ff @(posedge clk_entry) begin
+      data <= op_data;
+    end
+
+    assign entry[i] = data;
   end
 
   // head
   assign head_valid = count != 4'd0;
-  assign head_op = entry[read_index];
 
   assign kept_valid = head_valid || push;
-  assign kept_op = head_valid ? head_op[PEEK-1:0] : op_data[PEEK-1:0];
+  assign kept_op = head_valid ? entry[read_index] : op_data;
 
   assign following_valid = count > 4'd1 || (count == 4'd1 && push);
-  assign following_op = count > 4'd1 ? entry[read_index + 3'd1][PEEK-1:0] : op_data[PEEK-1:0];
+  assign following_op = count > 4'd1 ? entry[read_index + 3'd1] : op_data;
 
 endmodule

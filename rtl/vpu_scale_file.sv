@@ -1,6 +1,7 @@
 module vpu_scale_file (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         write,
   input  logic [511:0] write_data,
@@ -15,14 +16,22 @@ module vpu_scale_file (
 );
 
   logic [7:0] scale [4][16];
+  logic       clk_file;
+
+  vpu_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_file)
+  );
 
   // byte 16i+k of the beat is scale k of entry i
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_file) begin
     for (int i = 0; i < 4; i++) begin
       for (int k = 0; k < 16; k++) begin
         if (!rst_n)
           scale[i][k] <= 8'd127;
-        else if (write)
+        else
           scale[i][k] <= write_data[128*i + 8*k +: 8];
       end
     end

@@ -1,13 +1,13 @@
 module vpu_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        head_valid,
-  input  logic [27:0] head_op,
   input  logic        kept_valid,
-  input  logic [5:0]  kept_op,
+  input  logic [27:0] kept_op,
   input  logic        following_valid,
-  input  logic [5:0]  following_op,
+  input  logic [27:0] following_op,
   output logic        pop,
 
   input  logic        ld_valid,
@@ -62,8 +62,99 @@ module vpu_sequencer (
 
   localparam logic [3:0] STORE_CREDITS = 4'd8;
 
+  // decode of one operation, with the vdot read schedule: one cycle for each
+  // distinct register in the busiest bank, sources first and the accumulator
+  // in the last cycle of the beat
+  function automatic logic [10:0] decode(input logic [23:0] op);
+    logic [3:0] code;
+    logic [4:0] dest;
+    logic [4:0] first;
+    logic [4:0] second;
+    logic       accumulate;
+    logic       bf16_pair;
+    logic       fp8_pair;
+    logic       first_is_acc;
+    logic       second_is_acc;
+    logic       repeat_source;
+    logic       dest_apart;
+    logic       share_12;
+    logic       share_1d;
+    logic       share_2d;
+    logic [1:0] last;
+    logic [1:0] first_part;
+    logic [1:0] second_part;
+
+    code = op[3:0];
+    dest = op[8:4];
+    first = op[13:9];
+    second = op[18:14];
+    accumulate = !op[19];
+    bf16_pair = op[23:20] == 4'b0000;
+    fp8_pair = (op[21:20] == 2'd1 || op[21:20] == 2'd2) && (op[23:22] == 2'd1 || op[23:22] == 2'd2);
+
+    first_is_acc = accumulate && first == dest;
+    second_is_acc = accumulate && second == dest;
+    repeat_source = second == first;
+    dest_apart = accumulate && !first_is_acc && !second_is_acc;
+    share_12 = !repeat_source && first[1:0] == second[1:0];
+    share_1d = dest_apart && first[1:0] == dest[1:0];
+    share_2d = dest_apart && !repeat_source && second[1:0] == dest[1:0];
+
+    last = 2'd0;
+    if (share_12 || share_1d || share_2d)
+      last = 2'd1;
+    if (share_12 && share_1d)
+      last = 2'd2;
+
+    first_part = first_is_acc ? last : 2'd0;
+    second_part = 2'd0;
+    if (share_12 && !first_is_acc)
+      second_part = 2'd1;
+    if (second_is_acc)
+      second_part = last;
+
+    return {code == OPCODE_VDOT && (bf16_pair || fp8_pair), code == OPCODE_VLOAD, code == OPCODE_VSTORE,
+            code == OPCODE_VSCALE, accumulate, last, first_part, second_part};
+  endfunction
+
+  // register and decode the op that will be at the head after this edge, to
+  // start issue from flops
+  logic        after_valid;
+  logic [27:4] after_op;
+  logic [10:0] after_decode;
+  logic [27:4] head_op;
+  logic [10:0] head_decode;
+
+  assign after_valid = pop ? following_valid : kept_valid;
+  assign after_op = pop ? following_op[27:4] : kept_op[27:4];
+  assign after_decode = pop ? decode(following_op[23:0]) : decode(kept_op[23:0]);
+
+  always_ff @(posedge clk) begin
+    head_op <= after_op;
+    head_decode <= after_decode;
+  end
+
+  logic       is_vdot;
+  logic       is_load;
+  logic       is_store;
+  logic       is_scale;
+  logic       illegal;
+  logic       accumulate;
+  logic [1:0] last_part;
+  logic [1:0] vs1_part;
+  logic [1:0] vs2_part;
+
+  assign is_vdot = head_valid && head_decode[10];
+  assign is_load = head_valid && head_decode[9];
+  assign is_store = head_valid && head_decode[8];
+  assign is_scale = head_valid && head_decode[7];
+  assign illegal = head_valid && head_decode[10:7] == 4'b0000;
+  assign accumulate = head_decode[6];
+  assign last_part = head_decode[5:4];
+  assign vs1_part = head_decode[3:2];
+  assign vs2_part = head_decode[1:0];
+
   // head fields
-  logic [3:0] opcode;
   logic [4:0] vd;
   logic [4:0] vs1;
   logic [4:0] vs2;
@@ -71,7 +162,6 @@ module vpu_sequencer (
   logic [1:0] fmt1;
   logic [1:0] fmt2;
 
-  assign opcode = head_op[3:0];
   assign vd = head_op[8:4];
   assign vs1 = head_op[13:9];
   assign vs2 = head_op[18:14];
@@ -80,66 +170,6 @@ module vpu_sequencer (
   assign fmt2 = head_op[23:22];
   assign scale_sel1 = head_op[25:24];
   assign scale_sel2 = head_op[27:26];
-
-  // decode
-  logic is_vdot;
-  logic is_load;
-  logic is_store;
-  logic is_scale;
-  logic bf16_pair;
-  logic fp8_pair;
-  logic legal_vdot;
-  logic illegal;
-
-  assign is_vdot = head_valid && opcode == OPCODE_VDOT;
-  assign is_load = head_valid && opcode == OPCODE_VLOAD;
-  assign is_store = head_valid && opcode == OPCODE_VSTORE;
-  assign is_scale = head_valid && opcode == OPCODE_VSCALE;
-  assign bf16_pair = fmt1 == 2'd0 && fmt2 == 2'd0;
-  assign fp8_pair = (fmt1 == 2'd1 || fmt1 == 2'd2) && (fmt2 == 2'd1 || fmt2 == 2'd2);
-  assign legal_vdot = is_vdot && (bf16_pair || fp8_pair);
-  assign illegal = head_valid && !(legal_vdot || is_load || is_store || is_scale);
-
-  // vdot read schedule: one cycle for each distinct register in the busiest
-  // bank, sources first and the accumulator in the last cycle of the beat
-  logic       accumulate;
-  logic       vs1_is_acc;
-  logic       vs2_is_acc;
-  logic       vs2_repeat;
-  logic       vd_apart;
-  logic       share_12;
-  logic       share_1d;
-  logic       share_2d;
-  logic [1:0] last_part;
-  logic [1:0] vs1_part;
-  logic [1:0] vs2_part;
-
-  assign accumulate = !clear;
-  assign vs1_is_acc = accumulate && vs1 == vd;
-  assign vs2_is_acc = accumulate && vs2 == vd;
-  assign vs2_repeat = vs2 == vs1;
-  assign vd_apart = accumulate && !vs1_is_acc && !vs2_is_acc;
-  assign share_12 = !vs2_repeat && vs1[1:0] == vs2[1:0];
-  assign share_1d = vd_apart && vs1[1:0] == vd[1:0];
-  assign share_2d = vd_apart && !vs2_repeat && vs2[1:0] == vd[1:0];
-
-  always_comb begin
-    last_part = 2'd0;
-    if (share_12 || share_1d || share_2d)
-      last_part = 2'd1;
-    if (share_12 && share_1d)
-      last_part = 2'd2;
-  end
-
-  assign vs1_part = vs1_is_acc ? last_part : 2'd0;
-
-  always_comb begin
-    vs2_part = 2'd0;
-    if (share_12 && !vs1_is_acc)
-      vs2_part = 2'd1;
-    if (vs2_is_acc)
-      vs2_part = last_part;
-  end
 
   // issue
   logic [2:0] beat;
@@ -163,8 +193,8 @@ module vpu_sequencer (
   assign fire = part == last_part;
   assign last_beat = beat == 3'd7;
 
-  // scale_write is high in the cycle after a VSCALE beat, before the file holds it
-  assign vdot_go = legal_vdot && !scale_write;
+  // no vdot in the cycle after a VSCALE beat, while the scale file takes it
+  assign vdot_go = is_vdot && !scale_write;
   assign load_go = is_load && ld_transfer;
   assign scale_go = is_scale && ld_transfer;
   assign store_go = is_store && credits != 4'd0;
@@ -210,23 +240,32 @@ module vpu_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      uop_kind <= vdot_go ? KIND_VDOT : load_go ? KIND_LOAD : KIND_STORE;
-      uop_vd <= vd;
-      uop_vs1 <= vs1;
-      uop_vs2 <= vs2;
-      uop_beat <= beat;
-      uop_read <= vdot_go ? read : 3'b000;
-      uop_fire <= vdot_go && fire;
-      uop_clear <= clear;
-      uop_fmt1 <= fmt1;
-      uop_fmt2 <= fmt2;
-      uop_south_scale1 <= scale1_even;
-      uop_south_scale2 <= scale2_even;
-      uop_north_scale1 <= scale1_odd;
-      uop_north_scale2 <= scale2_odd;
-    end
+  // load the fields whenever there is a head and let uop_valid qualify them,
+  // to keep the link ports out of the gate enable
+  logic clk_fields;
+
+  vpu_clock_gate u_gate_fields (
+    .clk         (clk),
+    .enable      (head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_fields)
+  );
+
+  always_ff @(posedge clk_fields) begin
+    uop_kind <= vdot_go ? KIND_VDOT : load_go ? KIND_LOAD : KIND_STORE;
+    uop_vd <= vd;
+    uop_vs1 <= vs1;
+    uop_vs2 <= vs2;
+    uop_beat <= beat;
+    uop_read <= vdot_go ? read : 3'b000;
+    uop_fire <= vdot_go && fire;
+    uop_clear <= clear;
+    uop_fmt1 <= fmt1;
+    uop_fmt2 <= fmt2;
+    uop_south_scale1 <= scale1_even;
+    uop_south_scale2 <= scale2_even;
+    uop_north_scale1 <= scale1_odd;
+    uop_north_scale2 <= scale2_odd;
   end
 
   // store credits, one for each store buffer entry
@@ -258,22 +297,15 @@ module vpu_sequencer (
     writeback_bank <= {writeback_bank[7:0], uop_vd[1:0]};
   end
 
-  // load ready for the next cycle: a beat taken then is written into its bank
-  // three edges later, which is where the fire registered six edges ago
-  // writes back, so the head after this edge is checked against that fire
-  logic       after_valid;
-  logic [3:0] after_opcode;
-  logic [1:0] after_bank;
-  logic       after_load;
-  logic       after_scale;
-  logic       writeback_hit;
+  // ready for the next cycle is low when a beat taken then would be written
+  // into the bank where the fire registered six edges ago writes back
+  logic after_load;
+  logic after_scale;
+  logic writeback_hit;
 
-  assign after_valid = pop ? following_valid : kept_valid;
-  assign after_opcode = pop ? following_op[3:0] : kept_op[3:0];
-  assign after_bank = pop ? following_op[5:4] : kept_op[5:4];
-  assign after_load = after_valid && after_opcode == OPCODE_VLOAD;
-  assign after_scale = after_valid && after_opcode == OPCODE_VSCALE;
-  assign writeback_hit = writeback_valid[4] && writeback_bank[9:8] == after_bank;
+  assign after_load = after_valid && after_decode[9];
+  assign after_scale = after_valid && after_decode[7];
+  assign writeback_hit = writeback_valid[4] && writeback_bank[9:8] == after_op[5:4];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -306,7 +338,7 @@ module vpu_sequencer (
       event_stall <= 1'b0;
     end
     else begin
-      event_vdot <= pop && legal_vdot;
+      event_vdot <= pop && is_vdot;
       event_load <= pop && (is_load || is_scale);
       event_store <= pop && is_store;
       event_error <= illegal;

@@ -73,24 +73,22 @@ module vpu_top #(
   // operation queue
   logic        pop;
   logic        head_valid;
-  logic [27:0] head_op;
   logic        kept_valid;
-  logic [5:0]  kept_op;
+  logic [27:0] kept_op;
   logic        following_valid;
-  logic [5:0]  following_op;
+  logic [27:0] following_op;
 
   vpu_op_queue #(
-    .WIDTH (28),
-    .PEEK  (6)
+    .WIDTH (28)
   ) u_op_queue (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .op_valid        (op_valid),
     .op_data         (op_data[27:0]),
     .op_ready        (op_ready),
     .pop             (pop),
     .head_valid      (head_valid),
-    .head_op         (head_op),
     .kept_valid      (kept_valid),
     .kept_op         (kept_op),
     .following_valid (following_valid),
@@ -135,8 +133,8 @@ module vpu_top #(
   vpu_sequencer u_sequencer (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .head_valid       (head_valid),
-    .head_op          (head_op),
     .kept_valid       (kept_valid),
     .kept_op          (kept_op),
     .following_valid  (following_valid),
@@ -180,16 +178,17 @@ module vpu_top #(
     .uop_flag_clear   (uop_flag_clear)
   );
 
-  logic [63:0] ld_stage [N];
+  logic [63:0]  ld_stage [N];
   logic [511:0] scale_data;
 
-  for (genvar l = 0; l < N; l++) begin : scale_byte
+  for (genvar l = 0; l < N; l++) begin : scale_beat_lane
     assign scale_data[64*l +: 64] = ld_stage[l];
   end
 
   vpu_scale_file u_scale_file (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .write       (scale_write),
     .write_data  (scale_data),
     .sel1        (scale_sel1),
@@ -201,7 +200,7 @@ module vpu_top #(
     .scale2_odd  (scale2_odd)
   );
 
-  // columns: column k serves lane k in the south row and lane k + N/2 in the north row
+  // column k serves lane k in the south row and lane k + N/2 in the north row
   logic        lane_rst_n [COLUMNS];
   logic        lane_uop_valid [COLUMNS];
   logic [1:0]  lane_uop_kind [COLUMNS];
@@ -227,6 +226,7 @@ module vpu_top #(
     vpu_column u_column (
       .clk                 (clk),
       .rst_n               (core_rst_n),
+      .scan_en             (scan_en),
       .uop_valid           (uop_valid),
       .uop_kind            (uop_kind),
       .uop_vd              (uop_vd),
@@ -279,7 +279,7 @@ module vpu_top #(
     );
   end
 
-  // every column moves its store buffer in step, so column 0 stands for all
+  // the store buffers of all columns move in step and column 0 drives st_valid
   assign st_valid = column_st_valid[0];
 
   // lanes
@@ -317,15 +317,15 @@ module vpu_top #(
   assign scan_out[7:0] = 8'd0;
 
   // registers
-  logic       req;
-  logic       req_write;
-  logic [9:0] req_index;
+  logic        req;
+  logic        req_write;
+  logic [9:0]  req_index;
   logic [31:0] req_wdata;
-  logic [3:0] req_wstrb;
-  logic       ack;
-  logic [1:0] resp;
+  logic [3:0]  req_wstrb;
+  logic        ack;
+  logic [1:0]  resp;
   logic [31:0] rdata;
-  logic [3:0] all_flags;
+  logic [3:0]  all_flags;
 
   always_comb begin
     all_flags = '0;
