@@ -70,8 +70,7 @@ package vpu_arith_pkg;
     return !value.nan && !value.inf && value.significand == 0;
   endfunction
 
-  // One FP32 element of a VDOT beat. fmt1 selects BF16 (0) or FP8 (nonzero)
-  // for the whole word. Only legal format pairs are meaningful.
+  // one FP32 element of a VDOT beat, for legal format pairs only
   function automatic dpu_result_t dpu_element(logic [31:0] a, logic [31:0] b, logic [31:0] c,
                                               logic clear, logic [1:0] fmt1, logic [1:0] fmt2,
                                               logic [7:0] scale1, logic [7:0] scale2);

@@ -44,7 +44,7 @@ package vpu_model_pkg;
     logic [3:0]  opcode;
   } op_t;
 
-  // expected store beat; data is only compared when known
+  // expected store beat, compared only when known
   typedef struct {
     beat_t data;
     bit    known;
@@ -119,7 +119,7 @@ package vpu_model_pkg;
       reset_core();
     endfunction
 
-    // core reset; vector registers are left to the caller
+    // core reset, which leaves the vector registers to the caller
     function void reset_core();
       for (int i = 0; i < SCALE_ENTRIES; i++)
         for (int k = 0; k < SCALES; k++)

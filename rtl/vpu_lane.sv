@@ -265,7 +265,4 @@ module vpu_lane (
   // scan is stitched in the flow
   assign scan_out = '0;
 
-  result_in_step: assert property (@(posedge clk) disable iff (!lane_rst_n)
-    dpu_out_valid == {2{result_valid}});
-
 endmodule

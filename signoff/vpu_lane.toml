@@ -23,3 +23,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+[[extra_bench]]
+top = "vpu_dpu_tb"
+files = ["model/vpu_arith_pkg.sv", "tb/vpu_dpu_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=directed", "+test=random +seed=1", "+test=gaps +seed=2"]

@@ -88,7 +88,7 @@ module vpu_dpu_tb;
     end
   endtask
 
-  // model self-test on values worked out by hand from the arithmetic text
+  // model self-test on hand-worked values
   task automatic expect_model(vector_t v, logic [31:0] result, logic [3:0] flags, string label);
     dpu_result_t r;
     r = dpu_element(v.a, v.b, v.c, v.clear, v.fmt1, v.fmt2, v.scale1, v.scale2);
@@ -424,10 +424,14 @@ module vpu_dpu_tb;
     history[0].data = {in_a, in_b, in_c, in_clear, in_fmt1, in_fmt2, in_scale1, in_scale2};
   end
 
-  initial begin
-    #(1ms);
-    $display("BENCH FAIL: watchdog");
-    $finish;
+  int edges = 0;
+
+  always @(posedge clk) begin
+    edges <= edges + 1;
+    if (edges > 400000) begin
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
   end
 
 endmodule

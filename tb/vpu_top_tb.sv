@@ -160,7 +160,7 @@ module vpu_top_tb;
   longint load_edges [$];
   longint store_edges [$];
   bit     dirty [REGS];
-  bit     core_reset_log [0:524287];
+  bit     core_reset_log [0:131071];
   bit     store_waiting = 0;
   beat_t  store_waiting_data = '0;
 
@@ -186,7 +186,7 @@ module vpu_top_tb;
   bit           bvalid_waiting = 0;
   logic [1:0]   bresp_waiting = '0;
   bit           rvalid_waiting = 0;
-  logic [33:0]  rpayload_waiting = '0;
+  logic [33:0]  read_payload_waiting = '0;
 
   // clock from the period plusarg
   initial begin
@@ -419,9 +419,9 @@ module vpu_top_tb;
     bit taken;
     taken = axi_rready;
     if (rvalid_waiting && !axi_gated()) begin
-      if (!seen.rvalid || {seen.rresp, seen.rdata} !== rpayload_waiting)
+      if (!seen.rvalid || {seen.rresp, seen.rdata} !== read_payload_waiting)
         fail($sformatf("read response changed before it was taken: %b %h, was %h", seen.rvalid,
-                       {seen.rresp, seen.rdata}, rpayload_waiting));
+                       {seen.rresp, seen.rdata}, read_payload_waiting));
     end
     if (seen.rvalid && axi_aresetn && !(read_active && read_progress.request_edge >= 0))
       fail($sformatf("read response with no read outstanding (active %b, arvalid %b, arready %b)",
@@ -444,7 +444,7 @@ module vpu_top_tb;
       end
     end
     rvalid_waiting = seen.rvalid && !taken;
-    rpayload_waiting = {seen.rresp, seen.rdata};
+    read_payload_waiting = {seen.rresp, seen.rdata};
   endtask
 
   function automatic axi_result_t fresh_result();
@@ -605,7 +605,7 @@ module vpu_top_tb;
                axi_rready, op_valid, seen.op_ready, ld_valid, seen.ld_ready, seen.st_valid,
                st_ready);
     check_resets(cfg_edge);
-    if (at_edge < 524288)
+    if (at_edge < 131072)
       core_reset_log[at_edge] = core_in_reset();
     if (armed) begin
       op_link(at_edge);
@@ -647,7 +647,7 @@ module vpu_top_tb;
     end
   end
 
-  class bench_program;
+  class bench_tests;
 
     // waiting
 
@@ -783,7 +783,6 @@ module vpu_top_tb;
     endtask
 
     task automatic check_registers();
-      logic [31:0] data;
       axi_read_expect(ADDR_ID, ID_VALUE, "ID");
       axi_read_expect(ADDR_CONTROL, {31'd0, model.count_enable}, "CONTROL");
       if (model.flags_known)
@@ -1246,9 +1245,10 @@ module vpu_top_tb;
     // scales
 
     task automatic test_scales();
-      int   accumulator;
-      op_t  op;
+      int    accumulator;
+      op_t   op;
       beat_t scales;
+      int    values [$];
 
       start_up();
       for (int r = 0; r < 16; r++)
@@ -1260,9 +1260,12 @@ module vpu_top_tb;
       for (int round = 0; round < 14; round++) begin
         ld_gap_percent = (round % 3) * 30;
         // a different scale for each block and entry
+        values.delete();
         for (int i = 0; i < SCALE_ENTRIES * SCALES; i++)
-          scales[8*i +: 8] = 8'(96 + i);
-        scales ^= random_scales(0, 15, 0);
+          values.push_back(96 + i);
+        values.shuffle();
+        for (int i = 0; i < SCALE_ENTRIES * SCALES; i++)
+          scales[8*i +: 8] = 8'(values[i]);
         if (round % 4 == 3)
           scales = random_scales(0, 254, 6);
         push_scale(scales);
@@ -1295,7 +1298,7 @@ module vpu_top_tb;
       end
 
       // all-NaN scales, then BF16 work, then fresh scales
-      push_scale(random_scales(0, 0, 100) | {BEAT_BITS{1'b1}});
+      push_scale({BEAT_BITS{1'b1}});
       push_op(make_vdot(20, 21, 22, 1, 0, 0, 1, 2));
       push_op(make_vdot(8, 9, 10, 1, 1, 1, 1, 2));
       push_store(20);
@@ -1328,12 +1331,9 @@ module vpu_top_tb;
       base = fp8 ? 0 : 16;
       banks[0] = $urandom_range(3);
       banks[1] = (banks[0] + 1 + $urandom_range(2)) % 4;
-      banks[2] = 6 - banks[0] - banks[1] - ((banks[0] + banks[1] == 3) ? 0 : 0);
-      banks[2] = (banks[0] + banks[1] + 1) % 4;
-      if (banks[2] == banks[0] || banks[2] == banks[1])
-        banks[2] = (banks[2] + 1) % 4;
-      if (banks[2] == banks[0] || banks[2] == banks[1])
-        banks[2] = (banks[2] + 1) % 4;
+      do
+        banks[2] = $urandom_range(3);
+      while (banks[2] == banks[0] || banks[2] == banks[1]);
       case (pattern)
         0: begin
           vd = pick_register(base, banks[0], -1, -1);
@@ -1467,7 +1467,6 @@ module vpu_top_tb;
 
     task automatic test_illegal();
       int          first;
-      int          base;
       int          count;
       int          low;
       int          high;
@@ -1485,10 +1484,8 @@ module vpu_top_tb;
       for (int phase = 1; phase >= 0; phase--) begin
         wait_cfg_phase(phase);
         first = illegal_edges.size();
-        base = model.errors - 0;
         for (int i = 0; i < 400; i++)
           push_op(random_illegal());
-        base = base;
         cycles(3);
         for (int i = 0; i < 8; i++) begin
           axi_read_timed(ADDR_ERRORS, i % 3, i % 2, result);
@@ -2203,7 +2200,7 @@ module vpu_top_tb;
 
   endclass
 
-  bench_program program_h;
+  bench_tests tests;
 
   initial begin
     if ($value$plusargs("test=%s", test_name)) begin end
@@ -2215,26 +2212,26 @@ module vpu_top_tb;
     read_progress = fresh_result();
     model = new();
 
-    program_h = new();
+    tests = new();
     case (test_name)
-      "workload": program_h.test_workload();
-      "loads_stores": program_h.test_loads_stores();
-      "scales": program_h.test_scales();
-      "banks": program_h.test_banks();
-      "illegal": program_h.test_illegal();
-      "axi": program_h.test_axi();
-      "reset_core": program_h.test_reset_core();
-      "reset_axi": program_h.test_reset_axi();
-      "reset_both": program_h.test_reset_both();
-      "reset_random": program_h.test_reset_random();
-      "reset_transfer": program_h.test_reset_transfer();
-      "random": program_h.test_random();
+      "workload": tests.test_workload();
+      "loads_stores": tests.test_loads_stores();
+      "scales": tests.test_scales();
+      "banks": tests.test_banks();
+      "illegal": tests.test_illegal();
+      "axi": tests.test_axi();
+      "reset_core": tests.test_reset_core();
+      "reset_axi": tests.test_reset_axi();
+      "reset_both": tests.test_reset_both();
+      "reset_random": tests.test_reset_random();
+      "reset_transfer": tests.test_reset_transfer();
+      "random": tests.test_random();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
       end
     endcase
-    program_h.finish_run();
+    tests.finish_run();
   end
 
 endmodule
