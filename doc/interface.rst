@@ -55,6 +55,10 @@ Each link follows the usual valid/ready rule. A beat is transferred at a
 rising edge of ``clk`` where both valid and ready are high. Once valid is
 high it stays high, with its data unchanged, until the transfer. Ready may
 rise and fall at any time. All outputs of the unit come from registers.
+The handshake outputs (``op_ready``, ``ld_ready``, ``st_valid`` and the
+AXI4-Lite ready and valid outputs) are a register ANDed with the
+synchronized reset of their domain, so that no transfer completes at the
+edge at which that reset takes effect.
 
 Scan chains 0 to 7 are the top's own, and chains 8(k+1) to 8(k+1)+7 pass
 through lane k. ``scan_en`` is 0 in functional operation.
@@ -97,7 +101,9 @@ VSTORE        vs (field vd) is sent as eight store beats, beat 0 first
 VSCALE        the next load beat replaces the whole scale file
 ============  =====================================================
 
-Operations take effect in the order in which they were accepted. Every
+The queue holds eight operations. ``op_ready`` is high when the queue will
+have room after the next edge. Operations take effect in the order in which
+they were accepted. Every
 read of a register by an operation sees the writes of all operations
 accepted before it and none of those accepted after it, whatever the
 registers and banks involved.
@@ -137,6 +143,9 @@ VDOT then VSCALE                       every beat of the VDOT uses the old
                                        scales
 VSTORE when the store buffer is full   the store waits; beats leave in order
                                        as ``st_ready`` allows
+load beat offered with no VLOAD or     not taken: ``ld_ready`` is high only
+VSCALE at the head of the queue        while a VLOAD or VSCALE at the head
+                                       has beats left
 =====================================  =======================================
 
 Throughput
@@ -149,7 +158,15 @@ because accumulator read to write-back is seven cycles. Each lane then
 completes eight FP8 or four BF16 multiply-adds a cycle. A VLOAD writes one
 beat a cycle while ``ld_valid`` stays high, apart from cycles in which a
 VDOT write-back holds its bank. A VSTORE sends one beat a cycle while
-``st_ready`` stays high.
+``st_ready`` stays high, and consecutive VSTOREs leave no gap. The store
+buffer holds eight beats.
+
+The first micro-operation of an operation is issued at the edge after the
+operation reaches the head of the queue. A VSTORE accepted at edge a gives
+``st_valid`` from edge a+6 at the earliest. A VLOAD accepted at edge a can
+take its first beat at edge a+1, and consecutive VLOADs take their beats
+with no gap. After a VDOT, a VLOAD into the bank of its accumulator waits
+until the VDOT's last write-back to that bank.
 
 Registers
 ---------
@@ -181,7 +198,16 @@ Address  Name           Access  Content
 
 RO registers ignore writes. RC counters are 32 bits, wrap, count only while
 ``COUNT_ENABLE`` is 1 (``ERRORS`` always counts), and are cleared by any
-write to them. A counter cleared in the cycle in which it counts holds 1.
+write to them, not by a read. A counter cleared in the cycle in which it
+counts holds 1. An operation is counted when it leaves the queue (a VSTORE
+when its last beat is issued), and the count can be read about two cycles
+later, so counters are exact only while ``BUSY`` is 0. A stall cycle is a
+cycle in which the operation at the head is legal and issues nothing: a
+VLOAD or VSCALE with no beat taken (``ld_valid`` low included), a VSTORE
+with no store credit, or the cycle after a VSCALE beat. The extra cycles of
+a VDOT beat whose registers share a bank are not stalls. ``BUSY`` is 1
+while the queue holds an operation, a micro-operation was issued in the
+last 16 cycles, or a store beat has not yet left.
 A write to ``FLAGS`` clears the flags whose bits are written as 1 in every
 lane. A flag raised by a result written in the same cycle in which the
 clear reaches a lane stays set, so software clears the flags while
@@ -190,7 +216,9 @@ act on a write whatever its strobes.
 
 An access to an address outside the table completes with DECERR (3) and
 has no effect. An access while the core is in reset completes with SLVERR
-(2) and has no effect. All other accesses complete with OKAY (0).
+(2) and has no effect, and so does an access that was waiting for the
+registers when the core reset took effect. All other accesses complete
+with OKAY (0). Read data is 0 with SLVERR and DECERR.
 
 AXI4-Lite transfers
 ~~~~~~~~~~~~~~~~~~~
@@ -202,7 +230,10 @@ held. ``axi_arready`` is high while no read is pending. A pending write and
 a pending read are passed to the registers one at a time, the write first
 when both are waiting, so a read that is pending with a write to the same
 register returns the written value. The response is held until the
-master takes it.
+master takes it. ``axi_bvalid`` or ``axi_rvalid`` rises at the first
+``cfg_clk`` edge after the registers answer, which is normally the first
+``cfg_clk`` edge after the handshake. When a write and a read are both
+pending, the read is answered two ``cfg_clk`` cycles after the write.
 
 The port runs on ``cfg_clk``. It hands each access to the registers on
 ``clk`` and waits for the answer, so every access is acted on exactly once,
@@ -249,10 +280,17 @@ of every operation and partial transfer when they assert ``rst_n``, and
 both data links restart at beat 0 after the release. The first beat
 offered after the release is beat 0 of a new operation.
 
-``op_ready`` rises at the second ``clk`` edge after the synchronized reset
-releases, and ``axi_awready`` and ``axi_arready`` at the second
-``cfg_clk`` edge after it. A transfer offered in the first cycle after the
-release waits for ready as any other.
+A reset input that falls before clk edge e1 stops every handshake of its
+domain from edge e3 on, and transfers at e1 and e2 are still taken by
+logic that is then reset. ``op_ready`` rises at the second ``clk`` edge
+after the synchronized reset releases, and ``axi_awready`` and
+``axi_arready`` at the second ``cfg_clk`` edge after it. A transfer
+offered in the first cycle after the release waits for ready as any other.
+
+``cfg_clk`` is ``clk`` gated on alternate cycles. While both synchronized
+resets are asserted the gate stays open, ``cfg_clk`` runs at the ``clk``
+rate and ``cfg_phase`` stays high. After the release ``cfg_clk`` rises at
+the next edge and then at every other edge.
 
 Lane ports
 ----------
