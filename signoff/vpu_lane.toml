@@ -14,6 +14,30 @@ sdc = ["flow/sdc/vpu_lane.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/vpu_lane.shift.sdc"]
 
+# lane port budgets: inputs come from column registers on the spine, outputs go to them
+[[timing.port]]
+name = ["rst_n", "uop_*", "ld_data*", "st_data*", "flag_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/sram/fakeregfile_64x64.sv"]

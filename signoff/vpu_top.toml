@@ -18,6 +18,11 @@ sdc = ["flow/sdc/vpu_top.shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/sram/fakeregfile_64x64.sv"]
 
+[[macro]]
+name = "vpu_lane"
+lef = "build/vpu_lane/views/vpu_lane.lef"
+lib = { slow = "build/vpu_lane/views/vpu_lane_WC.lib", typical = "build/vpu_lane/views/vpu_lane_TC.lib", fast = "build/vpu_lane/views/vpu_lane_BC.lib" }
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_aresetn"]

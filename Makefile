@@ -1,0 +1,129 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD := $(CURDIR)/build
+PYTHON ?= python3
+SYNC := flow/common/sync_inputs.sh
+
+# DFFHQx4 has no scan twin. The platform overwrites this list, so it goes on
+# the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	MAKE_TRACKS=$(BUILD)/$(1)/inputs/make_tracks.tcl
+
+.PHONY: all help lane-synth lane-place lane-abstract top-synth top-place \
+	ci ci-flow signoff rules lane-inputs top-inputs lane-report top-report \
+	lane-picture top-picture
+
+all: lane-place
+
+help:
+	@echo "flow:    lane-synth lane-place lane-abstract top-synth top-place"
+	@echo "records: lane-report top-report [REPORT_SOURCE=stage] lane-picture top-picture"
+	@echo "checks:  ci-flow signoff"
+
+# product rules, from the installed kit
+RULES := build/rules/rules.tcl build/rules/make_tracks.tcl \
+	build/rules/vpu_lane.fastroute.tcl build/rules/vpu_lane.setrc.tcl \
+	build/rules/vpu_top.fastroute.tcl build/rules/vpu_top.setrc.tcl
+
+rules: $(RULES)
+
+$(RULES) &: flow/scripts/rules_build.py
+	$(PYTHON) flow/scripts/rules_build.py --out build/rules
+
+# lane
+LANE_RTL := $(filter-out rtl/vpu_clock_gate.sv,$(wildcard rtl/vpu_lane*.sv rtl/vpu_rf*.sv rtl/vpu_dpu*.sv))
+LANE_FILES := $(LANE_RTL) flow/cells/vpu_clock_gate.v \
+	flow/vpu_lane/config.mk flow/common/stages.mk \
+	flow/sdc/vpu_lane.func.sdc \
+	flow/vpu_lane/setup.tcl flow/vpu_lane/floorplan.tcl flow/vpu_lane/pdn.tcl \
+	flow/vpu_lane/clock.tcl flow/vpu_lane/eco.tcl \
+	flow/common/footprint.tcl flow/common/post_floorplan.tcl flow/common/post_global_place.tcl \
+	flow/common/pre_stage.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl \
+	flow/scripts/scan_replace.tcl flow/scripts/scan_stitch.tcl \
+	build/rules/rules.tcl build/rules/make_tracks.tcl \
+	build/rules/vpu_lane.fastroute.tcl build/rules/vpu_lane.setrc.tcl
+LANE_RESULTS := $(BUILD)/vpu_lane/results/asap7/vpu_lane/base
+
+lane-inputs: $(RULES)
+	@$(SYNC) $(BUILD)/vpu_lane/inputs $(LANE_FILES)
+
+lane-synth: lane-inputs
+	$(call orfs,vpu_lane) synth
+
+lane-place: lane-inputs
+	$(call orfs,vpu_lane) place
+
+# lane views for the top, one session for each corner
+LANE_VIEWS := $(BUILD)/vpu_lane/views
+LANE_SOURCE ?= 3_place
+LANE_CORNERS := WC TC BC
+
+lane-abstract: lane-place
+	@$(MAKE) --no-print-directory lane-views
+
+LANE_VIEW_FILES := $(LANE_VIEWS)/vpu_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/vpu_lane_$(corner).lib)
+
+.PHONY: lane-views
+lane-views: $(LANE_VIEW_FILES)
+
+$(LANE_VIEW_FILES) &: $(LANE_RESULTS)/$(LANE_SOURCE).odb flow/common/abstract.tcl
+	@mkdir -p $(LANE_VIEWS)
+	for corner in $(LANE_CORNERS); do \
+	  $(call orfs,vpu_lane) CORNER=$$corner VPU_VIEWS=$(LANE_VIEWS) \
+	    VPU_VIEW_SOURCE=$(LANE_SOURCE) RUN_LOG_NAME_STEM=abstract_$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl run || exit 1; \
+	done
+
+# top
+TOP_RTL := $(filter-out $(LANE_RTL) rtl/vpu_clock_gate.sv,$(wildcard rtl/*.sv))
+TOP_FILES := $(TOP_RTL) flow/cells/vpu_clock_gate.v \
+	flow/vpu_top/config.mk flow/common/stages.mk \
+	flow/sdc/vpu_top.func.sdc \
+	flow/vpu_top/setup.tcl flow/vpu_top/floorplan.tcl flow/vpu_top/pdn.tcl \
+	flow/vpu_top/clock.tcl flow/vpu_top/eco.tcl \
+	flow/common/footprint.tcl flow/common/post_floorplan.tcl flow/common/post_global_place.tcl \
+	flow/common/pre_stage.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl \
+	flow/scripts/scan_replace.tcl flow/scripts/scan_stitch.tcl \
+	build/rules/rules.tcl build/rules/make_tracks.tcl \
+	build/rules/vpu_top.fastroute.tcl build/rules/vpu_top.setrc.tcl \
+	$(LANE_VIEW_FILES)
+
+top-inputs: $(RULES) lane-abstract
+	@$(SYNC) $(BUILD)/vpu_top/inputs $(TOP_FILES)
+
+top-synth: top-inputs
+	$(call orfs,vpu_top) synth
+
+top-place: top-inputs
+	$(call orfs,vpu_top) place
+
+# counts, timing and pictures for the run records
+REPORT_SOURCE ?= 3_place
+
+lane-report top-report: %-report:
+	$(call orfs,vpu_$*) VPU_REPORT_SOURCE=$(REPORT_SOURCE) \
+	  RUN_LOG_NAME_STEM=report_$(REPORT_SOURCE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl run
+
+lane-picture: lane-place
+	flow/common/picture.sh $(BUILD)/vpu_lane vpu_lane doc/figures/vpu_lane_placed.png
+
+top-picture: top-place
+	flow/common/picture.sh $(BUILD)/vpu_top vpu_top doc/figures/vpu_top_placed.png
+
+# the lane through placement, with its constraints held to the limits
+ci-flow: lane-place
+	signoff run signoff/vpu_lane.toml --early $(LANE_RESULTS)/3_place.odb
+
+ci: ci-flow
+
+# sign-off needs the routed levels, which this flow does not build yet
+signoff:
+	@echo "signoff: no routed database yet, the flow stops at placement" >&2
+	@exit 1

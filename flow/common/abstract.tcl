@@ -1,0 +1,20 @@
+# One corner a session: with several loaded, every view takes the slow
+# corner's clock-to-output, which hides hold at the top.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VPU_VIEW_SOURCE).odb
+
+# The level's own constraints, read with VPU_VIEWS set so that they drive no
+# clock port.
+read_sdc $::env(VPU_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+if {[file exists $::env(RESULTS_DIR)/$::env(VPU_VIEW_SOURCE).spef]} {
+  read_spef $::env(RESULTS_DIR)/$::env(VPU_VIEW_SOURCE).spef
+} else {
+  estimate_parasitics -placement
+}
+set_clock_latency -source 0 [all_clocks]
+
+set name $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$::env(CORNER) $::env(VPU_VIEWS)/${name}_$::env(CORNER).lib
+write_abstract_lef -bloat_occupied_layers $::env(VPU_VIEWS)/$name.lef

@@ -1,0 +1,2 @@
+source $::env(VPU_INPUTS)/setup.tcl
+source $::env(VPU_INPUTS)/floorplan.tcl

@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# picture.sh WORK LEVEL PNG draws the placed level with klayout
+set -euo pipefail
+work=$(realpath "$1")
+level=$2
+png=$3
+results=$work/results/asap7/$level/base
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+
+def=$work/picture/$level.def
+mkdir -p "$work/picture"
+openroad -no_init -exit <(printf 'read_db %s\nwrite_def %s\n' "$results/3_place.odb" "$def") > "$work/picture/write_def.log"
+
+# klayout reads the LEF files beside the DEF, in name order; given as a
+# list instead, it drops the lane macro at the top.
+ln -sf "$platform/lef/asap7_tech_1x_201209.lef" "$work/picture/0_tech.lef"
+ln -sf "$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef" "$work/picture/1_cells.lef"
+if [ -f "$work/inputs/vpu_lane.lef" ]; then
+  ln -sf "$work/inputs/vpu_lane.lef" "$work/picture/2_macros.lef"
+else
+  ln -sf "$platform/lef/fakeregfile_64x64.lef" "$work/picture/2_macros.lef"
+fi
+
+read -r width height < <(awk '/^DIEAREA/ {w = $7 - $3; h = $8 - $4; s = 1200 / (w > h ? w : h); printf "%d %d\n", w * s, h * s}' "$def")
+mkdir -p "$(dirname "$png")"
+klayout -zz -r "$(dirname "$0")/picture.py" -rd layout_file="$def" -rd out="$png" \
+  -rd width="$width" -rd height="$height"
+size=$(stat -c %s "$png")
+echo "picture: $png, $width x $height, $size bytes"
+if [ "$size" -gt 300000 ]; then
+  echo "picture: $png is over 300 KB" >&2
+  exit 1
+fi

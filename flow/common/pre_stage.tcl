@@ -1,0 +1,1 @@
+source $::env(VPU_INPUTS)/setup.tcl

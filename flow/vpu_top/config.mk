@@ -1,0 +1,63 @@
+export PLATFORM = asap7
+export DESIGN_NAME = vpu_top
+export DESIGN_NICKNAME = vpu_top
+
+# run-time copies of the sources and the lane's views, refreshed by content
+# from the root Makefile
+export VPU_INPUTS = $(WORK_HOME)/inputs
+export VPU_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+export VPU_FLOW = 1
+export VPU_LEVEL = vpu_top
+
+# synthesis
+# The lanes are hardened blocks here, read as the Liberty view of the
+# placed lane, so synthesis keeps them as black boxes.
+export VERILOG_FILES = $(sort $(filter %.sv %.v,$(wildcard $(VPU_INPUTS)/*)))
+export SDC_FILE = $(VPU_INPUTS)/vpu_top.func.sdc
+export VPU_SDC = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(VPU_INPUTS)/vpu_lane.lef
+export ADDITIONAL_LIBS = $(VPU_INPUTS)/vpu_lane_$(CORNER).lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+# The outline follows from the lane outline and is set again by the
+# floorplan script, which alone decides it.
+export DIE_AREA = 0 0 387.936 153.36
+export CORE_AREA = 0 0 387.936 153.36
+export FOOTPRINT_TCL = $(VPU_INPUTS)/footprint.tcl
+export PDN_TCL = $(VPU_INPUTS)/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export FASTROUTE_TCL = $(VPU_INPUTS)/vpu_top.fastroute.tcl
+export LAYER_PARASITICS_FILE = $(VPU_INPUTS)/vpu_top.setrc.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export TNS_END_PERCENT = 100
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# hooks
+export POST_FLOORPLAN_TCL = $(VPU_INPUTS)/post_floorplan.tcl
+export PRE_GLOBAL_PLACE_TCL = $(VPU_INPUTS)/pre_stage.tcl
+export POST_GLOBAL_PLACE_TCL = $(VPU_INPUTS)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(VPU_INPUTS)/pre_stage.tcl
+export PRE_DETAIL_PLACE_TCL = $(VPU_INPUTS)/pre_stage.tcl
+export PRE_CTS_TCL = $(VPU_INPUTS)/pre_cts.tcl
+export POST_CTS_TCL = $(VPU_INPUTS)/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(VPU_INPUTS)/pre_stage.tcl
+export PRE_DETAIL_ROUTE_TCL = $(VPU_INPUTS)/pre_stage.tcl
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/stages.mk

@@ -1,0 +1,17 @@
+if {[[ord::get_db_block] getName] ne "vpu_top"} {
+  error "setup: the database is not vpu_top"
+}
+
+# placement padding and layer rules of the product
+source $::env(VPU_INPUTS)/rules.tcl
+
+# scan
+set ::vpu_scan_chains 8
+set ::vpu_scan_enable scan_en
+
+# power straps, shared by the grid and the pin placement
+set ::vpu_strap(M5) {offset 0.300 width 0.120 spacing 0.072 pitch 5.400}
+set ::vpu_strap(M6) {offset 0.513 width 0.288 spacing 0.096 pitch 5.400}
+set ::vpu_strap(M7) {offset 2.000 width 0.544 spacing 0.320 pitch 10.800}
+set ::vpu_strap(M8) {offset 4.000 width 1.600 spacing 1.600 pitch 21.600}
+set ::vpu_strap(M9) {offset 4.000 width 1.600 spacing 1.600 pitch 21.600}

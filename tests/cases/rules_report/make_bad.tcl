@@ -1,0 +1,52 @@
+read_db $::env(GOOD_DB)
+source $::env(RULES_DIR)/rules_params.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# a padded cell pushed against its right-hand neighbour
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [[$inst getMaster] isCore]} {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+}
+set moved ""
+dict for {y cells} $rows {
+  set cells [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $cells]
+  for {set index 0} {$index < [llength $cells] - 1} {incr index} {
+    set inst [lindex $cells $index]
+    if {[lsearch -exact $rules_params(padded_masters) [[$inst getMaster] getName]] >= 0} {
+      set next [lindex $cells [expr {$index + 1}]]
+      set x [expr {[[$next getBBox] xMin] - [[$inst getMaster] getWidth]}]
+      $inst setLocation $x $y
+      set moved [$inst getName]
+      break
+    }
+  }
+  if {$moved ne ""} {
+    break
+  }
+}
+if {$moved eq ""} {
+  error "no padded cell to move"
+}
+
+# a signal wire along a reserved M6 track
+lassign $rules_params(reserved,M6) direction offset pitch
+set die [$block getDieArea]
+set y [expr {[$die yMin] + round(($offset + 5 * $rules_params(reserved_period) * $pitch) * $dbu)}]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} {
+    break
+  }
+}
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[ord::get_db_tech] findLayer M6] ROUTED
+$encoder addPoint [expr {[$die xMin] + 2 * $dbu}] $y
+$encoder addPoint [expr {[$die xMin] + 6 * $dbu}] $y
+$encoder end
+
+puts "bad database: $moved abuts its neighbour, [$net getName] runs on the M6 track at [expr {double($y) / $dbu}] um"
+write_db $::env(BAD_DB)

@@ -1,0 +1,39 @@
+#!/bin/bash
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+good=${1:-$root/build/vpu_lane/results/asap7/vpu_lane/base/3_place.odb}
+work=$root/build/rules/selftest
+mkdir -p "$work"
+cd "$root"
+failures=0
+
+python3 flow/scripts/rules_build.py --out build/rules > /dev/null || exit 2
+
+if flow/scripts/rules_report.sh --placed --level vpu_lane "$good" > "$work/good.log"; then
+  echo "rules_report passes the placed lane"
+else
+  echo "FAIL: rules_report rejects the placed lane"; cat "$work/good.log"; failures=$((failures + 1))
+fi
+
+GOOD_DB=$good BAD_DB=$work/bad.odb RULES_DIR=build/rules \
+  openroad -no_init -no_splash -exit tests/cases/rules_report/make_bad.tcl > "$work/make_bad.log" 2>&1 || {
+  echo "FAIL: cannot build the bad database"; tail "$work/make_bad.log"; exit 2; }
+flow/scripts/rules_report.sh --placed --level vpu_lane "$work/bad.odb" > "$work/bad.log"
+status=$?
+if [ $status -eq 1 ] && grep -Eq "unpadded listed cells +[1-9]" "$work/bad.log" \
+    && grep -Eq "signal wire on reserved tracks +[1-9]" "$work/bad.log"; then
+  echo "rules_report fails the bad lane (exit $status)"
+else
+  echo "FAIL: rules_report missed the bad lane (exit $status)"; cat "$work/bad.log"; failures=$((failures + 1))
+fi
+
+flow/scripts/rules_report.sh --placed --level vpu_lane "$work/missing.odb" > "$work/missing.log"
+status=$?
+if [ $status -eq 2 ]; then
+  echo "rules_report fails a missing database (exit $status)"
+else
+  echo "FAIL: rules_report gave exit $status for a missing database"; failures=$((failures + 1))
+fi
+
+echo "$((3 - failures)) passed, $failures failed"
+[ $failures -eq 0 ]
