@@ -392,9 +392,25 @@ spine cells              about 500 um2 a       about 1,350 scan flops, mostly
                                                share of about 97 x 26 um
 =======================  ====================  ==================================
 
-The outlines rest on the instance estimates. They are rerun from the trial
-netlist with the top kept at about 2.5:1, and the outline goals are locked
-at RTL freeze.
+The outlines above rest on the instance estimates. They were rerun from the
+trial netlist with the top kept at about 2.5:1 (run records m1-lane-place
+and m1-top-place), and the outline goals are locked at RTL freeze.
+
+=======================  ====================  ==================================
+Item                     Trial size            Derivation
+=======================  ====================  ==================================
+lane outline             82.944 x 60.48 um     height seven times 8.64 um, the
+                                               least common multiple of the row
+                                               (0.27 um) and the reserved-track
+                                               period (0.32 um) that holds two
+                                               stacked macros; width for 52%
+lane cells with scan     1,966.8 um2           synthesized netlist, every flop
+                                               as its scan twin
+lane start utilisation   52.4%                 1,966.8 / 3,754.8 um2 free
+top outline              387.936 x 153.36 um   2.53:1, from the lane outline
+spine                    25.952 um             from the track conditions
+channels                 9.936 um              at most 12 um
+=======================  ====================  ==================================
 
 Reserved-track alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~
