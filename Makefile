@@ -17,7 +17,9 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all help lane-synth lane-place lane-abstract top-synth top-place \
 	ci ci-flow signoff rules lane-inputs top-inputs lane-report top-report \
-	lane-picture top-picture
+	lane-picture top-picture \
+	ci-gate ci-top-bench ci-lane-bench ci-top-mutants ci-lane-early ci-top-early \
+	ci-lane-place ci-floorplan ci-rules ci-top-synth
 
 all: lane-place
 
@@ -117,13 +119,119 @@ lane-picture: lane-place
 top-picture: top-place
 	flow/common/picture.sh $(BUILD)/vpu_top vpu_top doc/figures/vpu_top_placed.png
 
-# the lane through placement, with its constraints held to the limits
-ci-flow: lane-place
-	signoff run signoff/vpu_lane.toml --early $(LANE_RESULTS)/3_place.odb
+# flow gate on the placed lane
+GATE_DB ?= $(LANE_RESULTS)/3_place.odb
+GATE_SDC ?= $(CURDIR)/flow/sdc/vpu_lane.func.sdc
+GATE_LOG ?= gate
 
-ci: ci-flow
+ci-gate:
+	$(call orfs,vpu_lane) VPU_GATE_DB=$(abspath $(GATE_DB)) VPU_GATE_SDC=$(abspath $(GATE_SDC)) \
+	  RUN_LOG_NAME_STEM=$(GATE_LOG) RUN_SCRIPT=$(CURDIR)/flow/common/gate.tcl run
+
+# sign-off runs
+# Exit 0 also covers a verdict that --only or --early leaves partial, so the
+# last line is read as well.
+CI_SIGNOFF := build/signoff
+CI_BENCH := lock,design,bench
+CI_TOP_RESULTS := $(BUILD)/vpu_top/results/asap7/vpu_top/base
+
+signoff_step = @mkdir -p $(CI_SIGNOFF); \
+	signoff run $(1) -j $(NUM_CORES) > $(CI_SIGNOFF)/$(2).log 2>&1; \
+	status=$$?; \
+	cat $(CI_SIGNOFF)/$(2).log; \
+	[ $$status -eq 0 ] && tail -n 1 $(CI_SIGNOFF)/$(2).log | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
+
+ci-top-bench:
+	$(call signoff_step,signoff/vpu_top.toml --only $(CI_BENCH) --out $(CI_SIGNOFF)/ci_top_bench,ci_top_bench)
+
+ci-lane-bench:
+	$(call signoff_step,signoff/vpu_lane.toml --only $(CI_BENCH) --out $(CI_SIGNOFF)/ci_lane_bench,ci_lane_bench)
+
+ci-top-mutants:
+	$(call signoff_step,signoff/vpu_top.toml --only mutants --out $(CI_SIGNOFF)/ci_top_mutants,ci_top_mutants)
+
+ci-lane-early:
+	$(call signoff_step,signoff/vpu_lane.toml --early $(LANE_RESULTS)/3_place.odb,ci_lane_early)
+
+ci-top-early:
+	$(call signoff_step,signoff/vpu_top.toml --early $(CI_TOP_RESULTS)/1_2_yosys.v,ci_top_early)
+
+# placed lane
+ci-lane-place: lane-place
+
+ci-floorplan:
+	scripts/check_floorplan.sh vpu_lane
+
+ci-rules:
+	flow/scripts/rules_report.sh --placed --level vpu_lane $(LANE_RESULTS)/3_place.odb
+
+ci-top-synth: top-synth
+
+# the lane through placement, with its constraints held to the limits
+ci-flow: ci-lane-place
+	@$(MAKE) --no-print-directory ci-gate ci-floorplan ci-rules ci-lane-early
+
+# fail-once tests of the project's own checks
+CI_TESTS := $(sort $(notdir $(wildcard tests/cases/*)))
+
+ci-test-%:
+	tests/cases/$*/run.sh
+
+# Every step runs in its own make, so the first failure ends the list and the
+# summary still prints.
+CI_STEPS := ci-top-bench ci-lane-bench ci-top-mutants \
+	ci-lane-place ci-gate ci-floorplan ci-rules \
+	ci-lane-early ci-top-synth ci-top-early \
+	$(addprefix ci-test-,$(CI_TESTS))
+
+ci:
+	@passed=0; \
+	failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	    echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ci: $$step failed in $$(($$(date +%s) - start)) s"; \
+	    break; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # sign-off needs the routed levels, which this flow does not build yet
 signoff:
 	@echo "signoff: no routed database yet, the flow stops at placement" >&2
 	@exit 1
+
+# lane through the tree, routing and GDS, in a work folder that may be a copy
+# of the placed one
+WORK_HOME ?= $(BUILD)/vpu_lane
+LANE_CORNERS_FLOW := WC BC
+
+lane_route_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/vpu_lane/config.mk \
+	WORK_HOME=$(abspath $(WORK_HOME)) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	MAKE_TRACKS=$(abspath $(WORK_HOME))/inputs/make_tracks.tcl \
+	CORNERS='$(LANE_CORNERS_FLOW)' \
+	WC_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	BC_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+.PHONY: lane-route-inputs lane-route lane-final lane-gds
+
+lane-route-inputs: $(RULES)
+	@$(SYNC) $(abspath $(WORK_HOME))/inputs $(LANE_FILES)
+
+lane-route: lane-route-inputs
+	$(lane_route_orfs) route
+
+lane-final: lane-route-inputs
+	$(lane_route_orfs) finish
+
+lane-gds: lane-route-inputs
+	$(lane_route_orfs) gds

@@ -50,7 +50,8 @@
   "spec": "doc/specification.rst",
   "model": "model/vpu_model_pkg.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "vpu_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -233,7 +233,9 @@ register returns the written value. The response is held until the
 master takes it. ``axi_bvalid`` or ``axi_rvalid`` rises at the first
 ``cfg_clk`` edge after the registers answer, which is normally the first
 ``cfg_clk`` edge after the handshake. When a write and a read are both
-pending, the read is answered two ``cfg_clk`` cycles after the write.
+pending, the read is answered two ``cfg_clk`` cycles after the write, or
+one ``cfg_clk`` cycle after it while the core is in reset, when the port
+refuses both without passing them to the registers.
 
 The port runs on ``cfg_clk``. It hands each access to the registers on
 ``clk`` and waits for the answer, so every access is acted on exactly once,

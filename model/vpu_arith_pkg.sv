@@ -70,10 +70,12 @@ package vpu_arith_pkg;
     return !value.nan && !value.inf && value.significand == 0;
   endfunction
 
-  // one FP32 element of a VDOT beat, for legal format pairs only
-  function automatic dpu_result_t dpu_element(logic [31:0] a, logic [31:0] b, logic [31:0] c,
-                                              logic clear, logic [1:0] fmt1, logic [1:0] fmt2,
-                                              logic [7:0] scale1, logic [7:0] scale2);
+  // one FP32 element of a VDOT beat, for legal format pairs only, with L, the
+  // position of the leading one of |P| (-1 for a special result or a zero P)
+  function automatic dpu_result_t dpu_evaluate(logic [31:0] a, logic [31:0] b, logic [31:0] c,
+                                               logic clear, logic [1:0] fmt1, logic [1:0] fmt2,
+                                               logic [7:0] scale1, logic [7:0] scale2,
+                                               output int lead_position);
     dpu_result_t out;
     operand_t    source1 [4];
     operand_t    source2 [4];
@@ -111,6 +113,7 @@ package vpu_arith_pkg;
     bit          tiny;
 
     out = '0;
+    lead_position = -1;
     fp8 = (fmt1 != FMT_BF16);
     products = fp8 ? 4 : 2;
 
@@ -242,6 +245,7 @@ package vpu_arith_pkg;
     for (int i = 0; i < 63; i++)
       if (magnitude[i])
         lead = i;
+    lead_position = lead;
     exponent = lead + align - 33;
     tiny = (exponent < -126);
     if (tiny)
@@ -284,6 +288,13 @@ package vpu_arith_pkg;
     out.inexact = inexact;
     out.underflow = tiny && inexact;
     return out;
+  endfunction
+
+  function automatic dpu_result_t dpu_element(logic [31:0] a, logic [31:0] b, logic [31:0] c,
+                                              logic clear, logic [1:0] fmt1, logic [1:0] fmt2,
+                                              logic [7:0] scale1, logic [7:0] scale2);
+    int lead_position;
+    return dpu_evaluate(a, b, c, clear, fmt1, fmt2, scale1, scale2, lead_position);
   endfunction
 
 endpackage

@@ -2,7 +2,7 @@ include = "signoff/vpu_top.limits.toml"
 design = "designs/vpu_top.json"
 
 [files]
-synth = "build/vpu_top/results/asap7/vpu_top/base/1_synth.v"
+synth = "build/vpu_top/results/asap7/vpu_top/base/1_2_yosys.v"
 odb = "build/vpu_top/results/asap7/vpu_top/base/6_final.odb"
 gds = "build/vpu_top/results/asap7/vpu_top/base/6_final.gds"
 

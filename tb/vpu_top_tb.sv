@@ -19,6 +19,10 @@ module vpu_top_tb;
   localparam int KIND_FP8 = 2;
   localparam int KIND_SPECIAL = 3;
 
+  localparam int E4M3_CASES = 40;
+  localparam int MIXED_CASES = 16;
+  localparam int BF16_CASES = 16;
+
   // ports
   logic                 clk = 0;
   logic                 rst_n = 0;
@@ -1242,6 +1246,330 @@ module vpu_top_tb;
       store_all();
     endtask
 
+    // every lane and DPU position
+
+    // element 2l+u of a beat lies in lane l and is worked on by DPU u
+    function automatic int element_index(int beat, int position);
+      return 16 * beat + position;
+    endfunction
+
+    function automatic logic [7:0] e4m3_power(int k);
+      if (k >= -6)
+        return 8'((k + 7) << 3);
+      return 8'(1 << (k + 9));
+    endfunction
+
+    // E4M3 sums with the leading one at each bit from 0 to 35, then zeros
+    // below bit 32, C = -2^16 cancels the product 2^16 exactly and a third
+    // product 2^(L-15) is left, and bit 0 is a lone jam bit from 2^-16
+    task automatic e4m3_case(int index, bit negative, int serial, output logic [31:0] a,
+                             output logic [31:0] b, output logic [31:0] c);
+      int power;
+      a = '0;
+      b = '0;
+      c = '0;
+      if (index < 32) begin
+        power = (index == 0) ? -16 : index - 15;
+        a = {16'd0, e4m3_power(power >>> 1), 8'h78};
+        b = {16'd0, e4m3_power(power - (power >>> 1)), 8'h78};
+        c = 32'hC780_0000;
+      end else begin
+        case (index)
+          32: begin
+            a = 32'h0000_003C;
+            b = 32'h0000_003C;
+          end
+          33: begin
+            a = 32'h0000_3C3C;
+            b = 32'h0000_3C3C;
+          end
+          34: begin
+            a = 32'h3C3C_3C3C;
+            b = 32'h3C3C_3C3C;
+          end
+          35: begin
+            a = 32'h3F3F_3F3F;
+            b = 32'h3F3F_3F3F;
+            c = 32'h407F_FFFF;
+          end
+          36: begin
+            a = 32'h0000_0078;
+            b = 32'h0000_0078;
+            c = 32'hC780_0000;
+          end
+          37: begin
+            a = 32'h8080_8080;
+            c = 32'h8000_0000;
+          end
+          38: begin
+            a = 32'h8080_8000;
+            c = 32'h8000_0000;
+          end
+          default: c = (serial % 2 == 0) ? 32'h3FC0_0000 + 32'(serial) : 32'h0001_2345 + 32'(serial);
+        endcase
+      end
+      if (negative && index < 36) begin
+        a = a ^ 32'h8080_8080;
+        c[31] = ~c[31];
+      end
+    endtask
+
+    // E4M3 by E5M2 with NaN, infinities, invalid sums and signed zeros
+    task automatic mixed_case(int index, output logic [31:0] a, output logic [31:0] b,
+                              output logic [31:0] c);
+      a = '0;
+      b = '0;
+      c = '0;
+      case (index)
+        0: begin
+          a = 32'h0000_007F;
+          b = 32'h0000_003C;
+        end
+        1: begin
+          a = 32'h0000_0038;
+          b = 32'h0000_007D;
+        end
+        2: begin
+          a = 32'h0000_0038;
+          b = 32'h0000_007C;
+          c = 32'h3F80_0000;
+        end
+        3: begin
+          a = 32'h0000_00B8;
+          b = 32'h0000_007C;
+          c = 32'h3F80_0000;
+        end
+        4: b = 32'h0000_007C;
+        5: begin
+          a = 32'h0000_38B8;
+          b = 32'h0000_7C7C;
+        end
+        6: begin
+          a = 32'h0000_00B8;
+          b = 32'h0000_007C;
+          c = 32'h7F80_0000;
+        end
+        7: begin
+          a = 32'h0000_0038;
+          b = 32'h0000_003C;
+          c = 32'hFF80_0000;
+        end
+        8: c = 32'h7F80_0001;
+        9: begin
+          a = 32'h0000_0038;
+          b = 32'h0000_007C;
+          c = 32'h7F80_0000;
+        end
+        10: a = 32'h0000_0080;
+        11: begin
+          a = 32'h8080_8080;
+          c = 32'h8000_0000;
+        end
+        12: begin
+          a = 32'h0000_0040;
+          b = 32'h0000_003C;
+          c = 32'h3F80_0000;
+        end
+        13: begin
+          a = 32'h0000_0001;
+          b = 32'h0000_0001;
+        end
+        14: c = 32'h0000_0123;
+        default: begin
+          a = 32'h0000_0001;
+          b = 32'h0000_0001;
+          c = 32'h8080_0000;
+        end
+      endcase
+    endtask
+
+    // BF16 at both ends of the range
+    task automatic bf16_case(int index, output logic [31:0] a, output logic [31:0] b,
+                             output logic [31:0] c);
+      a = '0;
+      b = '0;
+      c = '0;
+      case (index)
+        0: begin
+          a = 32'h7F7F_7F7F;
+          b = 32'h4000_4000;
+        end
+        1: begin
+          a = 32'h7F7F_7F7F;
+          b = 32'hC000_C000;
+        end
+        2: begin
+          a = 32'h0000_3F80;
+          b = 32'h0000_3F80;
+          c = 32'h7F7F_FFFF;
+        end
+        3: begin
+          a = 32'h0000_7300;
+          b = 32'h0000_3F80;
+          c = 32'h7F7F_FFFF;
+        end
+        4: begin
+          a = 32'h0000_0081;
+          b = 32'h0000_3401;
+        end
+        5: begin
+          a = 32'h0000_0080;
+          b = 32'h0000_3F00;
+        end
+        6: begin
+          a = 32'h0000_0080;
+          b = 32'h0000_33C0;
+          c = 32'h007F_FFFF;
+        end
+        7: begin
+          a = 32'h0000_BF80;
+          b = 32'h0000_3F80;
+          c = 32'h3F80_0000;
+        end
+        8: begin
+          a = 32'h8000_8000;
+          b = 32'h3F80_3F80;
+          c = 32'h8000_0000;
+        end
+        9: begin
+          a = 32'h0000_7FC1;
+          b = 32'h0000_3F80;
+        end
+        10: a = 32'h0000_7F80;
+        11: begin
+          a = 32'h0000_3F80;
+          b = 32'h0000_3080;
+          c = 32'h3F80_0000;
+        end
+        12: begin
+          a = 32'h0000_3FC0;
+          b = 32'h0000_4040;
+        end
+        13: begin
+          a = 32'h0000_8D80;
+          b = 32'h0000_3F80;
+          c = 32'h7180_0000;
+        end
+        14: begin
+          a = 32'h0000_0001;
+          b = 32'h0000_3F80;
+          c = 32'h0000_0400;
+        end
+        default: begin
+          a = 32'h0000_3F81;
+          b = 32'h0000_3F80;
+          c = 32'hBF80_0000;
+        end
+      endcase
+    endtask
+
+    // each position takes every case of a group over the VDOTs of the group
+    task automatic position_cases(int group);
+      vector_t     sources1;
+      vector_t     sources2;
+      vector_t     accumulators;
+      logic [31:0] a;
+      logic [31:0] b;
+      logic [31:0] c;
+      int          count;
+      int          index;
+      int          j;
+      int          lead;
+      int          fmt1;
+      int          fmt2;
+      bit          reached [16][36];
+      dpu_result_t result;
+
+      count = (group == 0) ? E4M3_CASES : (group == 1) ? MIXED_CASES : BF16_CASES;
+      fmt1 = (group == 2) ? 0 : 1;
+      fmt2 = (group == 0) ? 1 : (group == 1) ? 2 : 0;
+      foreach (reached[p, l])
+        reached[p][l] = 0;
+
+      for (int round = 0; round < (count + BEATS - 1) / BEATS; round++) begin
+        for (int beat = 0; beat < BEATS; beat++) begin
+          for (int position = 0; position < 16; position++) begin
+            index = (BEATS * round + beat + position) % count;
+            j = element_index(beat, position);
+            case (group)
+              0: e4m3_case(index, (beat + round) % 2 == 1, j, a, b, c);
+              1: mixed_case(index, a, b, c);
+              default: bf16_case(index, a, b, c);
+            endcase
+            sources1[32*j +: 32] = a;
+            sources2[32*j +: 32] = b;
+            accumulators[32*j +: 32] = c;
+            result = dpu_evaluate(a, b, c, 0, 2'(fmt1), 2'(fmt2), 8'd127, 8'd127, lead);
+            if (lead >= 0 && lead < 36)
+              reached[position][lead] = 1;
+          end
+        end
+        push_load(20, accumulators);
+        push_load(21, sources1);
+        push_load(22, sources2);
+        push_op(make_vdot(20, 21, 22, 0, fmt1, fmt2, round % 4, (round + 1) % 4));
+        push_store(20);
+      end
+
+      // the E4M3 group must put the leading one at every place in every position
+      if (group == 0)
+        foreach (reached[p, l])
+          if (!reached[p][l])
+            fail($sformatf("position %0d never has the leading one of the sum at bit %0d", p, l));
+    endtask
+
+    task automatic test_positions();
+      push_scale({BEAT_BITS / 8{8'd127}});
+      for (int group = 0; group < 3; group++)
+        position_cases(group);
+      quiesce();
+    endtask
+
+    // each flag raised by one element alone, at every position in turn
+    task automatic flag_positions();
+      logic [31:0] trigger [4];
+      logic [31:0] partner [4];
+      logic [3:0]  raised [4];
+      vector_t     sources1;
+      vector_t     sources2;
+      int          j;
+
+      // invalid, overflow, underflow and inexact, all BF16
+      trigger[0] = 32'h0000_7F80;
+      partner[0] = 32'h0000_0000;
+      raised[0] = 4'b0001;
+      trigger[1] = 32'h7F7F_7F7F;
+      partner[1] = 32'h4000_4000;
+      raised[1] = 4'b1010;
+      trigger[2] = 32'h0000_0081;
+      partner[2] = 32'h3401_3401;
+      raised[2] = 4'b1100;
+      trigger[3] = 32'h3080_3F80;
+      partner[3] = 32'h3F80_3F80;
+      raised[3] = 4'b1000;
+
+      for (int flag = 0; flag < 4; flag++) begin
+        sources2 = {ELEMENTS{partner[flag]}};
+        push_load(22, sources2);
+        for (int position = 0; position < 16; position++) begin
+          j = element_index((position + flag) % BEATS, position);
+          sources1 = '0;
+          sources1[32*j +: 32] = trigger[flag];
+          push_load(21, sources1);
+          quiesce();
+          axi_write(ADDR_FLAGS, 32'hF);
+          push_op(make_vdot(20, 21, 22, 1, 0, 0, 0, 0));
+          push_store(20);
+          quiesce();
+          if (model.flags != raised[flag])
+            fail($sformatf("flag case %0d gives model flags %b", flag, model.flags));
+          axi_read_expect(ADDR_FLAGS, {28'd0, model.flags},
+                          $sformatf("FLAGS from lane %0d DPU %0d alone", position / 2, position % 2));
+        end
+      end
+      axi_write(ADDR_FLAGS, 32'hF);
+    endtask
+
     // scales
 
     task automatic test_scales();
@@ -1307,6 +1635,7 @@ module vpu_top_tb;
       push_op(make_vdot(8, 9, 10, 0, 2, 1, 3, 0));
       push_store(8);
       quiesce();
+      test_positions();
       store_all();
     endtask
 
@@ -1568,6 +1897,13 @@ module vpu_top_tb;
 
     // axi4-lite
 
+    // a read pending with a write is answered two cfg_clk cycles after it
+    task automatic check_read_after_write(axi_result_t write, axi_result_t read, int edges = 4);
+      if (read.valid_edge - write.valid_edge != edges)
+        fail($sformatf("read answered %0d clk cycles after the write it waited for",
+                       read.valid_edge - write.valid_edge));
+    endtask
+
     task automatic simultaneous(logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
                                 output axi_result_t write, output axi_result_t read);
       fork
@@ -1577,6 +1913,7 @@ module vpu_top_tb;
       if (write.resp != RESP_OKAY || read.resp != RESP_OKAY)
         fail($sformatf("simultaneous access to %h: responses %0d and %0d", addr, write.resp,
                        read.resp));
+      check_read_after_write(write, read);
     endtask
 
     task automatic counter_clear_while_counting(logic [11:0] addr, logic [3:0] opcode);
@@ -1792,6 +2129,7 @@ module vpu_top_tb;
       axi_read_expect(ADDR_STATUS, 32'h80, "STATUS");
       axi_write(ADDR_FLAGS, 32'h8);
       axi_read_expect(ADDR_FLAGS, 32'h0, "FLAGS");
+      flag_positions();
 
       // BUSY stays high until the flags of the last write-back are in STATUS
       for (int i = 0; i < 8; i++) begin
@@ -1899,6 +2237,15 @@ module vpu_top_tb;
       join
       if (result.resp != RESP_SLVERR || other.resp != RESP_SLVERR)
         fail($sformatf("accesses in a core reset answer %0d and %0d", result.resp, other.resp));
+      fork
+        axi_write_timed(ADDR_CONTROL, 32'd0, 4'hF, 0, 0, 0, result);
+        axi_read_timed(ADDR_CONTROL, 0, 0, other);
+      join
+      if (result.resp != RESP_SLVERR || other.resp != RESP_SLVERR)
+        fail($sformatf("write and read together in a core reset answer %0d and %0d",
+                       result.resp, other.resp));
+      // in a core reset the port refuses both itself, one cfg_clk cycle apart
+      check_read_after_write(result, other, 2);
       axi_write_timed(ADDR_FLAGS, 32'hF, 4'hF, 0, 0, 0, result);
       if (result.resp != RESP_SLVERR)
         fail($sformatf("FLAGS write in a core reset answers %0d", result.resp));
