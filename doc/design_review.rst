@@ -127,7 +127,7 @@ Second review
        drives the ``cfg_clk`` gate and decides SLVERR. A waiting AXI4-Lite
        access ends with SLVERR when the core reset is asserted. The
        minimum reset length is 8 cycles of ``clk``.
-     - ``reset_phase``: the core reset asserted in each cycle of a
+     - ``reset_transfer`` and ``reset_core``: the core reset asserted in each cycle of a
        waiting AXI4-Lite access, which must complete with SLVERR; timing
        of the synchronized reset as an ordinary path.
    * - 2
