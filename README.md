@@ -17,8 +17,11 @@ rows on the spine, with the column stages on the spine and the west column.
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT` and the runs named. Nothing is
-signed off yet: the levels are placed, not routed.
+Placement figures come from commit `430ef1d` (runs m1-lane-place and
+m1-top-place in `runs/`), and bench and mutant figures from commit
+`9f0f53a` (the sign-off checks bench and mutants, run m1-mutants). Nothing is
+signed off yet: both levels are placed, and the lane has been taken further
+on trial only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,7 +40,8 @@ signed off yet: the levels are placed, not routed.
 | skew across the hierarchy | at most 100 ps | not measured | |
 | static IR drop | 3% (lane 1.0%, top 2.0%) | not measured | |
 | rule report | zero of each count | zero on the placed lane and top (no wires yet) | m1-lane-place, m1-top-place |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass at both levels | CI |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 14 of 20 | m1-mutants |
+| sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass; the rest not run | CI |
 
 ## Building
 
@@ -51,7 +55,8 @@ the sign-off checks `lock`, `design` and `bench` for both levels and
 `mutants` for the top; the lane through global placement; the flow gate,
 the floorplan and scan check and the rule report on the placed lane;
 `signoff run --early` on both levels; and the tests that show each of the
-project's own checks failing on a bad input.
+project's own checks failing on a bad input. A run on a clean checkout took
+about 11 minutes.
 
 | Command | Result |
 |---|---|
@@ -82,9 +87,10 @@ Results go to `build/`, which may be a link to a cache folder.
 
 Closed: the specification, interface and arithmetic; the reference model;
 the RTL of both levels; the testbench, which passes all twelve runs and the
-throughput goals; the placed lane and top within 11 ps of the clock at SS
+throughput goals and catches the sign-off mutants above their bars (the
+survivors are listed in run m1-mutants); the placed lane and top within 11 ps of the clock at SS
 with scan, clock gates and 5% OCV; the lane count.
 
-Open: the mutant bars (see `signoff/pending`); the clock tree, routing, GDS
+Open: the clock tree, routing, GDS
 and the full sign-off run of both levels; insertion delay, skew, IR drop,
 flat timing and the rule report on routed levels; coverage and RTL freeze.
