@@ -8,3 +8,11 @@ m1-top-synth,vpu_top,2_1_floorplan,0,0,-9,,,43861,22423,after scan replacement (
 m1-top-place,vpu_top,3_place,-11,-18,10,0.099,,44198,29796,387.936 x 153.36 um; area includes the lanes; 5681 taps and endcaps; 8 lane macros counted; ideal clocks
 m1-lane-cts-trial,vpu_lane,4_cts,-1,-5,10,,,3024,16853,trial of the clock tree hooks; SDC read again after the tree; 168 hold buffers; placement parasitics
 m1-mutants,vpu_top,bench,,,,,,,,mutants 29 of 30 and 14 of 20 in control logic caught (bars 85% and 70%)
+m2-lane-route-first,vpu_lane,6_final,,,,,0,,,first pass; final report stopped at PSM-0069 (bottom VSS rail without vias)
+m2-lane-route,vpu_lane,3_place,0,0,-6,,,,16344,placed again after global_connect joined the pre-stage hook; WC and BC loaded; ideal clocks
+m2-lane-route,vpu_lane,4_cts,0,0,10,,,,,WC and BC; 1099 hold buffers; register file clocks on register leaves; 12 edge rail via stacks; placement parasitics
+m2-lane-route,vpu_lane,5_1_grt,-1,-1,10,0,,3101,17983,157 hold and 28 setup buffers added in repair; global route parasitics
+m2-lane-route,vpu_lane,5_route,,,,,0,,,detailed route clean; 14 min on 8 threads
+m2-lane-route,vpu_lane,6_final,0,0,0,,0,3101,17983,flow report with one SPEF (setup +19 ps; hold -0.02 ps); GDS with fake.* left empty
+m2-lane-route-leaf,vpu_lane,5_1_grt,-2,-6,10,0,,3118,18210,register file clocks on ungated leaves; 1150 hold buffers at the tree
+m2-lane-route-leaf,vpu_lane,6_final,0,0,1,,0,3118,18210,flow report with one SPEF (setup +7.1 ps; hold +1.2 ps); detailed route 13 min

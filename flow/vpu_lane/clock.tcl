@@ -22,14 +22,26 @@ proc vpu_clock_before_tree {} {
   utl::info FLW 901 "[llength $::vpu_sram_clock_pins] register file clock pins held off the tree"
 }
 
-# a leaf behind a clock gate
+# A leaf qualifies only if it reaches the clock port through buffers alone.
+# The tree puts its own buffers between a clock gate and the registers, so
+# the gate is not the leaf's driver.
 proc vpu_gated {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
       return 1
     }
+    set net [[$driver findITerm A] getNet]
   }
-  return 0
+  return 1
 }
 
 proc vpu_nearest_leaf {x y} {

@@ -20,8 +20,9 @@ rows on the spine, with the column stages on the spine and the west column.
 Placement figures come from commit `430ef1d` (runs m1-lane-place and
 m1-top-place in `runs/`), and bench and mutant figures from commit
 `9f0f53a` (the sign-off checks bench and mutants, run m1-mutants). Nothing is
-signed off yet: both levels are placed, and the lane has been taken further
-on trial only.
+signed off yet. Both levels are placed, and the lane has been routed to GDS
+once (run m2-lane-route), with the result of its first full sign-off run
+below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,10 +37,11 @@ on trial only.
 | lane count N | 6 to 8, nearest 169,000 placed | 8 (8 x 16,322 + 29,788 = 160,364) | m1-top-place |
 | lane start utilisation | 52% | 52.4% | m1-lane-place |
 | SLVT share | at most 25% | 0% (the flow offers LVT only) | m1-lane-place, m1-top-place |
-| insertion delay | 595 ps clk, 714 ps cfg_clk | not measured | |
-| skew across the hierarchy | at most 100 ps | not measured | |
+| insertion delay | 595 ps clk, 714 ps cfg_clk | lane alone 186 ps at SS; across the hierarchy not measured | m2-lane-route |
+| skew across the hierarchy | at most 100 ps | lane alone 47 ps; across the hierarchy not measured | m2-lane-route |
 | static IR drop | 3% (lane 1.0%, top 2.0%) | not measured | |
 | rule report | zero of each count | zero on the placed lane and top (no wires yet) | m1-lane-place, m1-top-place |
+| lane after routing | setup and hold met, DRC and LVS clean | setup +19 ps, hold +0.8 ps at sign-off; routing, DRC and LVS pass; the final netlist fails simulation (register-file clocks on gated branches) | m2-lane-route |
 | mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 14 of 20 | m1-mutants |
 | sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass; the rest not run | CI |
 
@@ -91,6 +93,8 @@ throughput goals and catches the sign-off mutants above their bars (the
 survivors are listed in run m1-mutants); the placed lane and top within 11 ps of the clock at SS
 with scan, clock gates and 5% OCV; the lane count.
 
-Open: the clock tree, routing, GDS
-and the full sign-off run of both levels; insertion delay, skew, IR drop,
+Open: the lane's first routed build fails its full sign-off run on
+gatesim, equiv, rtl, clocks and power, all from one fault in the clock
+hook that is now fixed but not yet rerun (`signoff/pending`, run
+m2-lane-route); the top's clock tree, routing, GDS and sign-off; insertion delay, skew, IR drop,
 flat timing and the rule report on routed levels; coverage and RTL freeze.
