@@ -133,9 +133,40 @@ clock gate or an inverter. A tree stage with the fix put every register
 file clock pin on an ungated branch (1,150 hold buffers, +0.8 ps setup,
 +9.8 ps hold).
 
-Not checked
+Second pass
 -----------
 
-The fixed clock hook has not been through routing and sign-off yet, so
-whether the clock slew failure goes with it is open. The record check
-needs a ``--record`` run once sign-off passes.
+The tree stage was run again with the fixed hook (1,150 hold buffers), then
+global route (no overflow, -1.8 ps), detailed route (13 min, no violation),
+final and GDS. The flow's report gave +7.1 ps of setup and +1.2 ps of hold.
+In sign-off, timing, clocks, equiv, rtl, gatesim, power and ir now pass.
+They fail only because the open rows for them are no longer needed. The
+first GDS of this pass was streamed with a technology file copied from
+another folder, so its LEF paths were wrong and every cell was a dummy
+(lvs: 39,258 cells not at their place). The GDS was streamed again, and lvs
+(7 of 7) and drc (3 of 3) then passed in a run of the decks alone.
+
+Full sign-off of the second pass
+--------------------------------
+
+With the open rows for the fixed faults removed and the GDS streamed again,
+a full run with ``--record`` (out folder ``lane_full3``) passed 27 checks,
+and failed only the record check, on its own open row:
+
+::
+
+  PASS  slack, clocks, equiv, rtl, gatesim, power, ir, drc, lvs, mutants, coverage
+  FAIL  record  nothing fails under the pending row vpu_lane:record: remove the row
+  figures: setup_slack_ns=0.007125 hold_slack_ns=0.00656 power_mw=33.184 cell_area_um2=2161.7
+
+The recorded figures are in ``runs/signoff.csv``, and the row was removed.
+Power and IR drop are estimates, because the register file's power is only
+what its Liberty and the 2 mW of the limits give.
+
+===========================  ==========  ==========
+Figure                       first pass  second pass
+===========================  ==========  ==========
+setup slack (ps)             +19.0       +7.1
+hold slack (ps)              +0.8        +6.6
+failed checks                7           0 (record row only)
+===========================  ==========  ==========
