@@ -21,8 +21,7 @@ Placement figures come from commit `430ef1d` (runs m1-lane-place and
 m1-top-place in `runs/`), and bench and mutant figures from commit
 `9f0f53a` (the sign-off checks bench and mutants, run m1-mutants). Nothing is
 signed off yet. Both levels are placed, and the lane has been routed to GDS
-once (run m2-lane-route), with the result of its first full sign-off run
-below.
+(run m2-lane-route), with the results of its full sign-off run below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,11 +36,12 @@ below.
 | lane count N | 6 to 8, nearest 169,000 placed | 8 (8 x 16,322 + 29,788 = 160,364) | m1-top-place |
 | lane start utilisation | 52% | 52.4% | m1-lane-place |
 | SLVT share | at most 25% | 0% (the flow offers LVT only) | m1-lane-place, m1-top-place |
-| insertion delay | 595 ps clk, 714 ps cfg_clk | lane alone 186 ps at SS; across the hierarchy not measured | m2-lane-route |
-| skew across the hierarchy | at most 100 ps | lane alone 47 ps; across the hierarchy not measured | m2-lane-route |
+| insertion delay | 595 ps clk, 714 ps cfg_clk | across the hierarchy not measured | |
+| skew across the hierarchy | at most 100 ps | not measured | |
 | static IR drop | 3% (lane 1.0%, top 2.0%) | not measured | |
 | rule report | zero of each count | zero on the placed lane and top (no wires yet) | m1-lane-place, m1-top-place |
-| lane after routing | setup and hold met, DRC and LVS clean | setup +19 ps, hold +0.8 ps at sign-off; routing, DRC and LVS pass; the final netlist fails simulation (register-file clocks on gated branches) | m2-lane-route |
+| lane after routing | setup and hold met, DRC and LVS clean | setup +7.1 ps, hold +6.6 ps at sign-off; 27 checks pass, DRC and LVS among them | m2-lane-route |
+| lane power and IR | IR at most 1.0% | 33.2 mW (estimate: typical-only register-file model); IR check passes | m2-lane-route |
 | mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 14 of 20 | m1-mutants |
 | sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass; the rest not run | CI |
 
@@ -93,8 +93,8 @@ throughput goals and catches the sign-off mutants above their bars (the
 survivors are listed in run m1-mutants); the placed lane and top within 11 ps of the clock at SS
 with scan, clock gates and 5% OCV; the lane count.
 
-Open: the lane's first routed build fails its full sign-off run on
-gatesim, equiv, rtl, clocks and power, all from one fault in the clock
-hook that is now fixed but not yet rerun (`signoff/pending`, run
-m2-lane-route); the top's clock tree, routing, GDS and sign-off; insertion delay, skew, IR drop,
+Open: the lane's last full sign-off run passed every check but the record
+check, which failed only on its own open row (run m2-lane-route); that row
+is removed and a clean run of the lane is still to be seen; the top's
+clock tree, routing, GDS and sign-off; insertion delay, skew, IR drop,
 flat timing and the rule report on routed levels; coverage and RTL freeze.
