@@ -170,3 +170,7 @@ setup slack (ps)             +19.0       +7.1
 hold slack (ps)              +0.8        +6.6
 failed checks                7           0 (record row only)
 ===========================  ==========  ==========
+
+A full run after that, with no open rows, gave the verdict
+``SIGNOFF PASS vpu_lane: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, goals, faults`` (out folder ``lane_full4``).

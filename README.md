@@ -43,7 +43,7 @@ signed off yet. Both levels are placed, and the lane has been routed to GDS
 | lane after routing | setup and hold met, DRC and LVS clean | setup +7.1 ps, hold +6.6 ps at sign-off; 27 checks pass, DRC and LVS among them | m2-lane-route |
 | lane power and IR | IR at most 1.0% | 33.2 mW (estimate: typical-only register-file model); IR check passes | m2-lane-route |
 | mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 14 of 20 | m1-mutants |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass; the rest not run | CI |
+| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (28 checks); vpu_top: lock, design, bench and mutants pass, the rest not run | m2-lane-route, CI |
 
 ## Building
 
@@ -93,8 +93,8 @@ throughput goals and catches the sign-off mutants above their bars (the
 survivors are listed in run m1-mutants); the placed lane and top within 11 ps of the clock at SS
 with scan, clock gates and 5% OCV; the lane count.
 
-Open: the lane's last full sign-off run passed every check but the record
-check, which failed only on its own open row (run m2-lane-route); that row
-is removed and a clean run of the lane is still to be seen; the top's
-clock tree, routing, GDS and sign-off; insertion delay, skew, IR drop,
+Signed off: `vpu_lane` alone, `SIGNOFF PASS vpu_lane: 28 passed` in a full
+run on the routed lane of run m2-lane-route.
+
+Open: the top's clock tree, routing, GDS and sign-off; insertion delay, skew, IR drop,
 flat timing and the rule report on routed levels; coverage and RTL freeze.
