@@ -340,13 +340,16 @@ top_route_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # a change to them does not redo a stage by itself.
 TOP_GRT_ARGS := -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-.PHONY: top-route-inputs top-route-place top-route top-final top-gds
+.PHONY: top-route-inputs top-route-place top-grt top-route top-final top-gds
 
 top-route-inputs: $(RULES) $(LANE_ROUTE_VIEW_FILES)
 	@$(SYNC) $(abspath $(TOP_HOME))/inputs $(TOP_ROUTE_FILES)
 
 top-route-place: top-route-inputs
 	$(top_route_orfs) place
+
+top-grt: top-route-inputs
+	$(top_route_orfs) grt
 
 top-route: top-route-inputs
 	$(top_route_orfs) route

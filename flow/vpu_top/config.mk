@@ -45,6 +45,11 @@ export TNS_END_PERCENT = 100
 export PLACE_DENSITY_LB_ADDON = 0.20
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+# Nearly every data port meets one flop or one gate in the spine or the
+# west column, so a buffer at each of the 1,351 ports adds cells that
+# placement can only put beside that flop. Repair still buffers a port net
+# that breaks a slew, capacitance or fanout limit, such as scan_en.
+export DONT_BUFFER_PORTS = 1
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

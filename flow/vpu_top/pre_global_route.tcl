@@ -16,18 +16,6 @@ if {[info commands vpu_global_route] eq ""} {
   }
 }
 
-# Repair buffers on those wires can land over a lane, out of the reach that
-# legalisation gives by default (DPL-0036 on one), so it may move them further.
-if {[info commands vpu_detailed_placement] eq ""} {
-  rename detailed_placement vpu_detailed_placement
-  proc detailed_placement {args} {
-    if {"-max_displacement" ni $args} {
-      lappend args -max_displacement {1000 300}
-    }
-    vpu_detailed_placement {*}$args
-  }
-}
-
 # With the congested route kept, the estimate from global routing found no
 # route (EST-0005), so the estimate falls back to placement in this pass.
 if {[info commands vpu_estimate_parasitics] eq ""} {

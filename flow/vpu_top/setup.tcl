@@ -5,6 +5,21 @@ if {[[ord::get_db_block] getName] ne "vpu_top"} {
 # placement padding and layer rules of the product
 source $::env(VPU_INPUTS)/rules.tcl
 
+# legalisation
+# Repair and clock buffers on the wires to the south and north pins are
+# placed along them, over the lanes, up to 30 um from the nearest row, out
+# of the reach that legalisation gives by default (DPL-0036 at placement,
+# after the tree and at global route), so every stage may move them further.
+if {[info commands vpu_detailed_placement] eq ""} {
+  rename detailed_placement vpu_detailed_placement
+  proc detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {1000 300}
+    }
+    vpu_detailed_placement {*}$args
+  }
+}
+
 # scan
 set ::vpu_scan_chains 8
 set ::vpu_scan_enable scan_en
