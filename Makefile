@@ -7,6 +7,11 @@ SYNC := flow/common/sync_inputs.sh
 # DFFHQx4 has no scan twin. The platform overwrites this list, so it goes on
 # the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The top frees the HB delay cells for hold repair, which the platform's
+# *xp* pattern bars with the weak gates: with BUFx2 alone the tree stage of
+# try 11 put in 14,110 hold buffers. The other xp cells stay barred.
+TOP_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -237,7 +242,7 @@ OWN_CHECKS := rules_lane rules_top flat_lane flat_top vt_lane vt_top scan_lane s
 check_rules_lane = flow/scripts/rules_report.sh --level vpu_lane $(LANE_FINAL).odb
 check_rules_top = flow/scripts/rules_report.sh --level vpu_top --lane $(LANE_FINAL).odb $(TOP_FINAL).odb
 check_flat_lane = scripts/flat_timing.sh vpu_lane --out $(CHECKS)/flat_lane
-check_flat_top = scripts/flat_timing.sh vpu_top --out $(CHECKS)/flat_top
+check_flat_top = scripts/flat_timing.sh vpu_top --top-netlist $(TOP_FINAL).v --top-spef $(TOP_FINAL).spef --out $(CHECKS)/flat_top
 check_vt_lane = scripts/vt_share.sh vpu_lane $(LANE_FINAL).odb
 check_vt_top = scripts/vt_share.sh vpu_top $(TOP_FINAL).odb
 check_scan_lane = scripts/scan_shift.sh vpu_lane $(LANE_FINAL).v
@@ -323,22 +328,28 @@ top_route_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/vpu_top/config.mk \
 	WORK_HOME=$(abspath $(TOP_HOME)) \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(DONT_USE)' \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	MAKE_TRACKS=$(abspath $(TOP_HOME))/inputs/make_tracks.tcl \
 	CORNERS='$(LANE_CORNERS_FLOW)' \
 	WC_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(VPU_INPUTS)/vpu_lane_WC.lib' \
 	BC_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(VPU_INPUTS)/vpu_lane_BC.lib' \
 	GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' \
-	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/vpu_top/pre_global_route.tcl \
-	SKIP_INCREMENTAL_REPAIR=1
+	SKIP_INCREMENTAL_REPAIR=1 \
+	DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION)
 
-# Global routing leaves a few hundred overflows on the load and store wires
-# where they cross the south lanes' M6 straps. The detailed router is left
-# to clear them rather than stopping the first pass. The repair at global
-# route is left out too: its hold repair added 2,000 buffers in 620 rounds
-# with the worst endpoint unchanged at -145 ps. These settings of the first pass are given here, outside the configuration, and
-# a change to them does not redo a stage by itself.
+# Global route: five rounds of rip-up a pass rather than thirty, and the
+# route is kept if it ends congested, for the detailed router to clear.
+# Try 11 ended with no overflow in 5 minutes; try 12 with thirty rounds took
+# 36 minutes to the same result. The stage's repair is left out: in try 12
+# its hold repair stalled at -216.9 ps on one scan input after 1,000
+# buffers, on global-route parasitics of a tree whose hold the tree stage
+# had met with 10 ps to spare. These settings are given here, outside the
+# configuration, and a change to them does not redo a stage by itself.
 TOP_GRT_ARGS := -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Detailed route: try 11 went from 11,501 violations after the first pass
+# to 1,452, 1,047, 310, 299, 296 and 293, and then moved little, at about
+# three minutes a pass; the stock 64 passes would take three hours more.
+TOP_DRT_END_ITERATION := 10
 
 .PHONY: top-route-inputs top-route-place top-grt top-route top-final top-gds
 

@@ -19,10 +19,20 @@ set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 if {![info exists ::env(VPU_FLOW)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # Its setup paths into the lanes and the scan flops are timed in shift at
-  # sign-off, with a 10 ns period. At 1.25 ns they cannot close and would
-  # hold up the repair of the real paths.
-  set_false_path -setup -from [get_ports scan_en]
+  # Sign-off holds scan_en constant in both modes (0 in func, 1 in shift),
+  # so no check there times a path from it. Left timed in the flow, its
+  # setup paths cannot close at 1.25 ns, and its hold paths reach every
+  # scan enable against the 5% derates of the tree (try 11 found 9,688
+  # hold misses after the tree, the worst on a scan enable, and ended the
+  # tree stage with 14,110 hold buffers).
+  set_false_path -from [get_ports scan_en]
+
+  # The flow loads WC and BC in one session, where a generated clock's
+  # latency mixes the corners. After try 11's tree it saw hold misses of up
+  # to 155 ps on cfg_clk flops that a session with one corner shows met
+  # (+11.9 ps worst at BC), and its repair stalled on them. Their hold is
+  # judged at sign-off, one corner at a time.
+  set_false_path -hold -to [get_clocks cfg_clk]
 }
 
 # on-chip variation
