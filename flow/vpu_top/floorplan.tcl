@@ -135,6 +135,25 @@ foreach lane $lanes {
   set box [$inst getBBox]
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
     [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+
+  # The abstract's obstructions are the lane's own shapes, so global
+  # routing found room between them on M2 to M5 and sent load and store
+  # wires across the lanes there; their via stacks to M7 then crossed the
+  # lanes' M6 straps (about 290 shorts left after try 11's detailed route).
+  # Over a lane the top routes on M7 alone. A band of 0.5 um along the pin
+  # edge stays open, where the M5 pins (0.192 um deep) are reached.
+  set keep [expr {round(0.5 * $dbu)}]
+  if {$index < $columns} {
+    set low [$box yMin]
+    set high [expr {[$box yMax] - $keep}]
+  } else {
+    set low [expr {[$box yMin] + $keep}]
+    set high [$box yMax]
+  }
+  foreach layer {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] $low [$box xMax] $high
+  }
 }
 
 # track check
