@@ -122,3 +122,75 @@ What the next pass needs, from these runs:
   what the hold repair fought at the tree stage and at global route;
 * the AXI4-Lite ready and valid outputs (-31 ps at WC after the tree);
 * the cell count, 38,720 logic cells against 34,000.
+
+Tries 11 to 13: plain channels, scan enable and delay cells
+-----------------------------------------------------------
+
+The congestion report of try 10 named the load and store nets and the
+column stages' clock leaves: their port, hold and clock buffers had been
+legalised into the channels between lanes, up to 30 um sideways from their
+pins, so their wires crossed the lanes on M2, M4 or M6, where the lanes
+and the top's M6 obstruction leave no horizontal track. Try 11 removed the
+channels' row segments with their taps (the plan has the channels plain),
+put hard placement blockages over the strips and the lane rows east of the
+west column, dropped the port buffers, and gave legalisation at every stage
+a reach of 1,000 sites and 300 rows, for repair buffers placed along the
+wires over the lanes. Global routing ended with no overflow (try 10:
+1,218).
+
+Try 11 then showed where the cells went. Counting its instances by name
+after the tree gave 14,110 hold buffers among 40,375 instances; the figure
+of about 1,600 in the earlier record had read the repair's last report line,
+which counts only its last round. The flow's session left ``scan_en`` free
+for setup and hold, and the sign-off modes hold it constant, so its hold
+paths to every scan enable were repaired for nothing. Try 12 took them out
+in the flow's constraints, left the ``cfg_clk`` flops' hold to sign-off
+(with WC and BC in one session the generated clock mixes the corners, and
+the repair stalled at -155 ps on flops that a one-corner session shows met),
+and freed the HB delay cells for hold repair. The tree stage then ended with
+6,768 hold buffers, all HB4xp67, and 33,045 instances.
+
+Try 12 ran the stock global-route stage: thirty rip-up rounds a pass took
+36 minutes to no overflow, and its repair stalled at -216.9 ps on one scan
+input after 1,000 buffers. Try 13 restarted from try 12's tree with five
+rounds a pass and no repair at this stage: no overflow after five minutes.
+On placement parasitics, one corner a session, it had hold -21.9 ps at BC
+(two endpoints, -33 ps in all) and -1.1 ps at WC, and setup -44.5 ps at WC
+on the AXI4-Lite ready and valid outputs (-344 ps in all).
+
+Try 11's detailed route, left running beside try 12, went from 11,501
+violations after the first pass to 1,452, 1,047, 310, 299, 296 and 293 and
+was stopped there: nearly all were shorts on M6 inside the lanes, where
+load and store wires met the lanes' supply straps and the top's M6
+obstruction. Try 13's route, with the same floorplan and a cap of 10 passes,
+ended the same way (10,556 after the first pass, 221 at the end: 186 shorts
+and 35 spacing, 183 of them on M6). Its guides showed the cause: the
+abstract carries the lane's own shapes, so global routing found room between
+them on M2 to M5 over the lanes (740 guide boxes inside the lanes in try 11),
+and each such wire needed a via stack through M6 to reach M7.
+
+Try 14 (commit ``b941c6c``) put obstructions on M1 to M5 over each lane,
+but for a band of 0.5 um along its pin edge, where the lane's M5 pins lie
+(0.192 um deep). Its global route has no guide inside a lane and no
+overflow, and its detailed route went from 10,729 violations to 1,190, 606,
+34, 30, 30 and 0 in seven passes (1 h 34 min on 8 threads, with try 13's
+route sharing the machine for most of it). Try 14 has 32,841 instances
+before fill: 31,082 logic cells (6,634 flops, 6,566 HB4xp67 hold buffers,
+1,468 clock-tree cells, 1,635 repair buffers) and 1,759 taps and endcaps.
+
+Sign-off of try 14
+------------------
+
+``signoff run signoff/vpu_top.toml -D top_home=build/vpu_top_route3 -j 12
+--record`` (figures in ``runs/signoff.csv``)::
+
+  SIGNOFF FAIL vpu_top (not signed off): 23 passed; failed: gatesim, structure, drc, slack, clocks, electrical
+
+Size, LVS, routing, IR, power, equivalence, crossings and the constraint
+checks pass. Each failure is a row in ``signoff/pending`` with its figure.
+The own checks (``make checks TOP_HOME=build/vpu_top_route3``): flat timing
+fails (setup -94.0 ps SS, hold -16.1/-24.5 ps func SS/FF, -103.8 ps shift
+SS; clk insertion 537.2 ps and cfg_clk 394.7 ps within their limits; skew
+152.4 ps over 100), the top's rule report fails (108 trunk segments below
+M6), scan shift, SLVT share (0%, utilisation 34.1%) and the four-state run
+pass.

@@ -27,3 +27,7 @@ m2-top-route-7,vpu_top,5_1_grt,,,,457,,,,457 congested gcells after 30 iteration
 m2-top-route-8,vpu_top,5_1_grt,-153,,-168,792,,,,slacks from the tree stage (flow report, WC and BC together); GRT-0232 after the stage's repair; lane M6 obstructions moved to the top
 m2-top-route-9,vpu_top,5_1_grt,,,,,,,,DPL-0036 on a long-wire buffer over a lane; hold repair 2092 buffers in 620 rounds stuck at -144.7 ps; stage repair skipped
 m2-top-route-10,vpu_top,5_2_route,-54,-10344,-67,1218,,,,slacks WC only at the tree stage on placement parasitics; 38720 logic cells; detailed route stopped unfinished at landing
+m2-top-route-11,vpu_top,5_2_route,0,0,-44,0,293,45619,40375,channels plain and ports unbuffered (commit c118755); one-corner slacks at global route on placement parasitics (hold -43.7 ps BC); 14110 hold buffers; detailed route stopped after 7 passes at 293 violations (M6 shorts of data via stacks over the lanes)
+m2-top-route-12,vpu_top,5_1_grt,,,,0,,,33045,scan_en untimed in the flow and HB delay cells (commit 4d80842); 6768 hold buffers after the tree; stock global-route stage: 36 min of rip-up and a hold repair stalled at -216.9 ps; stopped
+m2-top-route-13,vpu_top,5_1_grt,-44.5,-344,-21.9,0,,,33045,try 12's tree with five rip-up rounds and no stage repair; one-corner slacks on placement parasitics (setup WC on AXI4-Lite outputs; hold BC)
+m2-top-route-14,vpu_top,6_final,-94.0,-794.5,-112.6,0,0,45184,32841,M1-M5 obstructions over the lanes (commit b941c6c); detailed route 0 violations in 7 passes; sign-off figures; SIGNOFF FAIL on gatesim structure drc slack clocks electrical

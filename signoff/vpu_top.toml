@@ -1,5 +1,9 @@
 include = "signoff/vpu_top.limits.toml"
 design = "designs/vpu_top.json"
+# The top's layout holds eight lanes, so its extraction, rule deck and
+# simulations take several times the lane's; the tools' time-outs are
+# multiplied by this.
+patience = 3
 
 # the routed top on the routed lane's views; CI's early run points both at
 # the placed levels with -D

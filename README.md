@@ -10,45 +10,48 @@ built in ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as two hardened levels: the
 lane partition `vpu_lane`, placed eight times with four 64x64 register-file
 macros each, and the top `vpu_top`.
 
-<img src="doc/figures/vpu_top_placed.png" width="520" alt="vpu_top after the clock tree, two rows of four lanes on a spine">
+<img src="doc/figures/vpu_top_routed.png" width="520" alt="routed vpu_top, two rows of four lanes on a spine">
 
-`vpu_top` after the clock tree (run m2-top-route): eight lanes in two rows
-on the spine, with the column stages on the spine and in the channels, and
-the queue, sequencer, registers and AXI4-Lite port in the west column.
+`vpu_top` routed (run m2-top-route, try 14): eight lanes in two rows, drawn
+as their obstructions, on the spine that holds the column stages, with the
+queue, sequencer, registers and AXI4-Lite port in the west column. The
+channels between lanes carry wires only.
 
 ## Targets and results
 
 The lane's figures come from its build of commit `9cb6651` (its sources are
-unchanged since), the top's from the tree stage of commit `c270422`, and
-the records of the runs named in the table are in `runs/`. The RTL is frozen at commit `5fb82c1`; a
-later RTL change needs a reason from a report, a review or a failing test.
-`vpu_lane` is signed off. `vpu_top` has not been through a full sign-off
-run: its first pass to GDS is still open.
+unchanged since), the top's from try 14 of run m2-top-route, built from
+commit `b941c6c` and signed off with that commit's configuration (log lines
+in `runs/m2-top-route.rst`). The RTL is frozen at commit `5fb82c1`; a later
+RTL change needs a reason from a report, a review or a failing test.
+`vpu_lane` is signed off. `vpu_top` is routed to GDS with no detailed-route
+violation and has had a full sign-off run, which fails on the items in
+`signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | clock at SS, lane | 1.25 ns, setup met | +7.1 ps at sign-off, 5% OCV, 40 ps uncertainty | m2-lane-checks |
 | hold, lane | met at SS and FF | +6.6 ps at sign-off; flat run +6.6 ps at FF | m2-lane-checks |
-| clock at SS, top | 1.25 ns, setup met | -54 ps at WC after the tree, placement parasitics (AXI4-Lite ready and valid outputs -31 ps); not routed | m2-top-route |
-| hold, top | met at SS and FF | -67 ps at WC after the tree, placement parasitics; not routed | m2-top-route |
+| clock at SS, top | 1.25 ns, setup met | -94.0 ps at sign-off (ld_valid into the sequencer, 23 endpoints); AXI4-Lite ready/valid outputs -70.5 ps | m2-top-route |
+| hold, top | met at SS and FF | func -16.1 ps SS, -26.8 ps FF at sign-off; shift -112.6 ps SS from `axi_aresetn` | m2-top-route |
 | FP8 MACs per lane cycle | at least 8 | 8.0 | bench `+test=workload` |
 | BF16 MACs per lane cycle | at least 4 | 4.0 | bench `+test=workload` |
 | accumulator read to write-back | at most 8 cycles | 7, lane assertion in every bench run | bench |
 | lane instances | at most 38,000 | 18,210 routed (17,532 logic cells) | m2-lane-checks |
-| top instances | at most 34,000 | 38,720 logic cells and 4,615 taps and endcaps after the tree: over | m2-top-route |
+| top instances | at most 34,000 | 32,841 routed (31,082 logic cells, 1,759 taps and endcaps); sign-off size passes | m2-top-route |
 | lane count N | 6 to 8, nearest 169,000 placed | 8 (8 x 16,322 + 29,788 = 160,364 at first placement) | m1-top-place |
-| utilisation | lane 52% at start | lane 52.4% at start, 57.6% routed; top 36.5% after the tree | m1-lane-place, m2-lane-checks, m2-top-route |
+| utilisation | lane 52% at start | lane 52.4% at start, 57.6% routed; top 34.1% routed | m1-lane-place, m2-lane-checks, m2-top-route |
 | SLVT share | at most 25% | 0% at both levels (LVT only) | m2-lane-checks, m2-top-route |
-| clk insertion delay | at most 595 ps | lane pin to flops 236.2 ps at SS (share 250); across the hierarchy not measured | m2-lane-checks |
-| cfg_clk insertion delay | at most 714 ps | not measured | |
-| skew across the hierarchy | at most 100 ps | inside the lane 92.1 ps at SS against its 40 ps share: over; across the hierarchy not measured | m2-lane-checks |
-| static IR drop | lane 1.0%, top 2.0% | lane passes at sign-off; top not measured | m2-lane-checks |
-| rule report | zero of each count | routed lane: 1 trunk segment of 15.5 um on M4; top after the tree: 0 | m2-lane-checks, m2-top-route |
-| scan shift | every chain | lane 8 chains of 174 and 175; top 72 chains (828 and 829 in the top) | m2-lane-checks, m2-top-route |
+| clk insertion delay | at most 595 ps | 537.2 ps at SS across the hierarchy (top trunk to lane pin 305.3, lane pin to flops 232.2) | m2-top-route |
+| cfg_clk insertion delay | at most 714 ps | 394.7 ps at SS | m2-top-route |
+| skew across the hierarchy | at most 100 ps | 152.4 ps at SS, 115.4 ps at FF: over (top flops 123.5 ps, inside a lane 91.7 ps) | m2-top-route |
+| static IR drop | lane 1.0%, top 2.0% | both pass at sign-off | m2-lane-checks, m2-top-route |
+| rule report | zero of each count | routed lane: 1 trunk segment of 15.5 um on M4; routed top: 108 trunk segments below M6 (1,442 um), 0 on reserved tracks, 0 unpadded | m2-lane-checks, m2-top-route |
+| scan shift | every chain | lane 8 chains of 174 and 175; routed top 72 chains (828 and 829 in the top) | m2-lane-checks, m2-top-route |
 | four-state run of the top | no control output unknown after reset | 0 unknown in 592 edges | `scripts/xcheck.sh` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 14 of 20 | m1-mutants |
-| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (28 checks); vpu_top: bench, coverage and mutants pass, the full run not made | m2-lane-checks, CI |
+| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (28 checks); vpu_top: full run fails on structure, electrical, slack, gatesim and clocks (see `signoff/pending`) | m2-lane-checks, m2-top-route |
 
 ## Building
 
@@ -115,17 +118,12 @@ the project's own checks, each with a test that fails on a bad input.
 
 Open, with the unmet figures in `signoff/pending`:
 
-- The top's first pass to GDS and its full sign-off run in both modes. It
-  reached detailed routing, with 1,218 global-route overflows passed on to
-  it, and was stopped there when this was committed (run m2-top-route); ten earlier attempts each stopped
-  on a flow or floorplan fault that is fixed now.
-- The top's clock tree is the stock builder's with the lanes fed from taps
-  after it, not yet the specified trunk and H-tree, and the top's own
-  registers spread from 375 to 575 ps at SS.
+- The top's full sign-off run (try 14 of run m2-top-route) fails on
+  gatesim, structure, drc, slack, clocks and electrical; each item is a
+  pending row with its figure.
+- The top's clock tree is the stock builder's with the lanes fed from taps,
+  not the specified trunk and H-tree: skew across the hierarchy is 152.4 ps
+  at SS and 108 trunk segments run below M6.
 - Inside the lane, the register-file clock pins arrive up to 92 ps apart
   from the registers, against a 40 ps share, and one 15.5 um trunk segment
   runs on M4.
-- The top's cell count after the tree (38,720 logic cells) is over its
-  ceiling of 34,000.
-- Flat timing, insertion delay and skew across the hierarchy, and the
-  top's rule report on wires, need the routed top.
