@@ -56,9 +56,11 @@ rising edge of ``clk`` where both valid and ready are high. Once valid is
 high it stays high, with its data unchanged, until the transfer. Ready may
 rise and fall at any time. All outputs of the unit come from registers.
 The handshake outputs (``op_ready``, ``ld_ready``, ``st_valid`` and the
-AXI4-Lite ready and valid outputs) are a register ANDed with the
-synchronized reset of their domain, so that no transfer completes at the
-edge at which that reset takes effect.
+AXI4-Lite ready and valid outputs) are a register ANDed with the reset of
+the logic behind them, so that no transfer completes at the edge at which
+that reset takes effect. This is the synchronized reset of their domain,
+except in the AXI4-Lite port, which uses its own copy of the synchronized
+``axi_aresetn`` taken by a flop on ``cfg_clk``.
 
 Scan chains 0 to 7 are the top's own, and chains 8(k+1) to 8(k+1)+7 pass
 through lane k. ``scan_en`` is 0 in functional operation.
@@ -249,8 +251,10 @@ Resets
 Both resets are asynchronous inputs. Each passes a two-flop synchronizer on
 ``clk``, which delays both its assertion and its release by two ``clk``
 edges. The synchronized reset alone resets state, gates the ports and
-drives the ``cfg_clk`` gate, so every flop sees a reset change at the same
-edge.
+drives the ``cfg_clk`` gate, so every flop on ``clk`` sees a reset change
+at the same edge. The AXI4-Lite port takes the synchronized ``axi_aresetn``
+through one more flop on ``cfg_clk`` and uses only that copy, so the whole
+port sees the change together, one ``cfg_clk`` edge later.
 
 ===============  ==========================================================
 Reset            Effect
@@ -274,7 +278,8 @@ asserted, operations and links run as normal.
 
 Each reset input must stay low for at least 8 cycles of ``clk``. This
 covers two edges of the synchronizer, the column and lane reset registers,
-and at least two ``cfg_clk`` edges for the AXI4-Lite port.
+and at least two ``cfg_clk`` edges at which the AXI4-Lite port's copy of the
+reset is low.
 
 At power-up both reset inputs must be low together for at least 8 cycles
 of ``clk``. The phase flop of the ``cfg_clk`` gate has no reset of its own
@@ -288,12 +293,16 @@ of every operation and partial transfer when they assert ``rst_n``, and
 both data links restart at beat 0 after the release. The first beat
 offered after the release is beat 0 of a new operation.
 
-A reset input that falls before clk edge e1 stops every handshake of its
-domain from edge e3 on, and transfers at e1 and e2 are still taken by
-logic that is then reset. ``op_ready`` rises at the second ``clk`` edge
-after the synchronized reset releases, and ``axi_awready`` and
-``axi_arready`` at the second ``cfg_clk`` edge after it. A transfer
-offered in the first cycle after the release waits for ready as any other.
+A reset input that falls before clk edge e1 stops every handshake on
+``clk`` of its domain from edge e3 on, and transfers at e1 and e2 are still
+taken by logic that is then reset. ``axi_aresetn`` stops the AXI4-Lite
+handshakes from the second ``cfg_clk`` edge at or after e3, which is e5 or
+e6 while ``cfg_clk`` rises at every other edge, and transfers at earlier
+``cfg_clk`` edges are still taken by the port before it is reset.
+``op_ready`` rises at the second ``clk`` edge after the synchronized reset
+releases, and ``axi_awready`` and ``axi_arready`` at the second ``cfg_clk``
+edge after it. A transfer offered in the first cycle after the release
+waits for ready as any other.
 
 ``cfg_clk`` is ``clk`` gated on alternate cycles. While both synchronized
 resets are asserted the gate stays open, ``cfg_clk`` runs at the ``clk``

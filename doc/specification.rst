@@ -263,13 +263,19 @@ synchronizer on ``clk`` (``vpu_reset_sync`` built on ``vpu_sync``), made of
 plain flops without an asynchronous reset. It delays both the assertion and
 the release by two ``clk`` edges. Only the synchronized resets are used, and
 every other flop resets synchronously because the kit's scan flops have no
-asynchronous reset. Every flop of the top sees a reset change at the same
-edge. The lanes see it two edges later, through the column's reset register
-and the lane's input register.
+asynchronous reset. Every flop of the top on ``clk`` sees a reset change at
+the same edge. The lanes see it two edges later, through the column's reset
+register and the lane's input register. ``vpu_axil_port`` takes the
+synchronized ``axi_aresetn`` through one more flop on ``cfg_clk`` and sees
+the change one ``cfg_clk`` edge later. The port's outputs are timed
+against ``cfg_clk``, and a path to them from a ``clk`` flop would lose the
+``clk`` cycle between a ``clk`` edge and the next ``cfg_clk`` edge.
 
-The synchronized resets gate every ready and valid output of their ports, so
-no port completes a transfer while the logic behind it is in reset. Every
-clock-gate enable is ORed with its reset, so gated flops see the reset too.
+Each port's ready and valid outputs are gated by the reset of the logic
+behind them, which is the synchronized reset on ``clk`` and the copy on
+``cfg_clk`` in the AXI4-Lite port, so no port completes a transfer while
+that logic is in reset. Every clock-gate enable is ORed with its reset, so
+gated flops see the reset too.
 
 ``rst_n`` resets everything on ``clk``, which covers the queue, sequencer,
 scale file, registers, counters, columns and, through the columns, the lanes.

@@ -34,7 +34,7 @@ module vpu_axil_port (
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
 
-  logic        running;
+  logic        port_rst_n;
   logic        awready_q;
   logic        wready_q;
   logic        arready_q;
@@ -48,13 +48,18 @@ module vpu_axil_port (
   logic [3:0]  write_strobe;
   logic [9:0]  read_index;
 
-  // the synchronized AXI reset gates every ready and valid, on a path from
-  // clk that has one clk period less the output budget
-  assign axi_awready = awready_q && axi_rst_n;
-  assign axi_wready = wready_q && axi_rst_n;
-  assign axi_arready = arready_q && axi_rst_n;
-  assign axi_bvalid = bvalid_q && axi_rst_n;
-  assign axi_rvalid = rvalid_q && axi_rst_n;
+  // the port's own copy of the AXI reset resets and gates it, so every
+  // output path starts at a cfg_clk edge and has the full cfg_clk period
+  // less the output budget
+  always_ff @(posedge cfg_clk) begin
+    port_rst_n <= axi_rst_n;
+  end
+
+  assign axi_awready = awready_q && port_rst_n;
+  assign axi_wready = wready_q && port_rst_n;
+  assign axi_arready = arready_q && port_rst_n;
+  assign axi_bvalid = bvalid_q && port_rst_n;
+  assign axi_rvalid = rvalid_q && port_rst_n;
 
   // channels
   logic aw_take;
@@ -82,9 +87,10 @@ module vpu_axil_port (
   assign w_next = w_now && !b_take;
   assign ar_next = ar_now && !r_take;
 
+  // port_rst_n already lags axi_rst_n by one cfg_clk edge, so the readies
+  // rise at the second edge after the synchronized release with no flop more
   always_ff @(posedge cfg_clk) begin
-    if (!axi_rst_n) begin
-      running <= 1'b0;
+    if (!port_rst_n) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
@@ -93,13 +99,12 @@ module vpu_axil_port (
       arready_q <= 1'b0;
     end
     else begin
-      running <= 1'b1;
       aw_held <= aw_next;
       w_held <= w_next;
       ar_held <= ar_next;
-      awready_q <= running && !aw_next;
-      wready_q <= running && !w_next;
-      arready_q <= running && !ar_next;
+      awready_q <= !aw_next;
+      wready_q <= !w_next;
+      arready_q <= !ar_next;
     end
   end
 
@@ -145,7 +150,7 @@ module vpu_axil_port (
   assign answer_read = (finish && !req_write) || refuse_read;
 
   always_ff @(posedge cfg_clk) begin
-    if (!axi_rst_n) begin
+    if (!port_rst_n) begin
       req <= 1'b0;
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;

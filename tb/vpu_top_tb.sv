@@ -147,6 +147,7 @@ module vpu_top_tb;
   bit     request_axi_aresetn = 0;
   longint axi_release_count = 0;
   bit     axi_releasing = 0;
+  int     axi_held_edges = 0;
   bit     previous_cfg_phase = 0;
 
   // link behaviour
@@ -215,8 +216,9 @@ module vpu_top_tb;
 
   // reset windows
 
-  // the synchronized reset gates the ports in the cycle after its second
-  // edge, and ready comes back at the second edge after its release
+  // a reset input low at edge e1 gates the clk ports from e3 on, and the
+  // AXI4-Lite port from the second cfg_clk edge at or after e3. ready comes
+  // back at the second clk or cfg_clk edge after the synchronized release.
   function automatic bit core_gated();
     return !core_history[2] || !core_history[3] || !core_history[4];
   endfunction
@@ -226,7 +228,9 @@ module vpu_top_tb;
   endfunction
 
   function automatic bit axi_gated();
-    return !axi_history[2] || (axi_releasing && axi_release_count <= 2);
+    if (!axi_history[2])
+      return axi_held_edges >= 2;
+    return axi_releasing && axi_release_count <= 2;
   endfunction
 
   task automatic check_resets(bit cfg_edge);
@@ -248,8 +252,12 @@ module vpu_top_tb;
     if (!axi_history[2]) begin
       axi_releasing = 1;
       axi_release_count = 0;
-    end else if (axi_releasing && cfg_edge) begin
-      axi_release_count++;
+      if (cfg_edge)
+        axi_held_edges++;
+    end else begin
+      axi_held_edges = 0;
+      if (axi_releasing && cfg_edge)
+        axi_release_count++;
     end
     if (cfg_edge && axi_gated()) begin
       if (seen.awready || seen.wready || seen.arready)

@@ -138,6 +138,7 @@ module vpu_top_xcheck_tb;
   // st_data, axi_rdata and scan_out are not checked.
   logic [1:0] core_reset_seen = 2'b11;
   logic [1:0] axi_reset_seen = 2'b11;
+  int         axi_held_edges = 0;
 
   always @(posedge clk) begin
     edge_count++;
@@ -157,19 +158,25 @@ module vpu_top_xcheck_tb;
       expect_known("cfg_phase", cfg_phase);
     end
 
-    // a reset input low at edge e1 holds its synchronized reset from before e3
+    // a reset input low at edge e1 holds its synchronized reset from before
+    // e3, and the AXI4-Lite port's copy of it from the first cfg_clk edge at
+    // or after e3
     if (!core_reset_seen[1]) begin
       expect_low("op_ready", op_ready);
       expect_low("ld_ready", ld_ready);
       expect_low("st_valid", st_valid);
     end
-    if (!axi_reset_seen[1]) begin
+    if (axi_reset_seen[1])
+      axi_held_edges = 0;
+    if (axi_held_edges >= 1) begin
       expect_low("axi_awready", axi_awready);
       expect_low("axi_wready", axi_wready);
       expect_low("axi_bvalid", axi_bvalid);
       expect_low("axi_arready", axi_arready);
       expect_low("axi_rvalid", axi_rvalid);
     end
+    if (!axi_reset_seen[1] && cfg_phase === 1'b1)
+      axi_held_edges++;
     core_reset_seen = {core_reset_seen[0], rst_n};
     axi_reset_seen = {axi_reset_seen[0], axi_aresetn};
 
