@@ -26,13 +26,6 @@ if {![info exists ::env(VPU_FLOW)]} {
   # hold misses after the tree, the worst on a scan enable, and ended the
   # tree stage with 14,110 hold buffers).
   set_false_path -from [get_ports scan_en]
-
-  # The flow loads WC and BC in one session, where a generated clock's
-  # latency mixes the corners. After try 11's tree it saw hold misses of up
-  # to 155 ps on cfg_clk flops that a session with one corner shows met
-  # (+11.9 ps worst at BC), and its repair stalled on them. Their hold is
-  # judged at sign-off, one corner at a time.
-  set_false_path -hold -to [get_clocks cfg_clk]
 }
 
 # on-chip variation

@@ -45,11 +45,17 @@ export TNS_END_PERCENT = 100
 export PLACE_DENSITY_LB_ADDON = 0.20
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
-# Nearly every data port meets one flop or one gate in the spine or the
-# west column, so a buffer at each of the 1,351 ports adds cells that
-# placement can only put beside that flop. Repair still buffers a port net
-# that breaks a slew, capacitance or fanout limit, such as scan_en.
-export DONT_BUFFER_PORTS = 1
+# Every port is buffered. The load and store data pins lie under the lanes'
+# M7 paths, where no row is left, so their buffers sit at the spine's edge
+# of each column, at the end of the M7 wire over the lane.
+export DONT_BUFFER_PORTS = 0
+
+# electrical repair
+# Long M7 wires over the lanes gain slew from placement estimates to the
+# routed extraction (37 pins over 0.32 ns at SS in try 14), so repair aims
+# 20% inside the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
