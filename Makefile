@@ -232,11 +232,12 @@ results:
 	$(MAKE) --no-print-directory lane-gds NUM_CORES=$(RESULT_CORES)
 	$(MAKE) --no-print-directory lane-route-views
 	$(MAKE) --no-print-directory top-gds NUM_CORES=$(RESULT_CORES)
+	$(MAKE) --no-print-directory top-eco NUM_CORES=$(RESULT_CORES)
 
 # the project's own checks on the routed levels; each runs, and any failure
 # fails the target
 LANE_FINAL = $(LANE_ROUTE_RESULTS)/6_final
-TOP_FINAL = $(TOP_HOME)/results/asap7/vpu_top/base/6_final
+TOP_FINAL = $(TOP_HOME)/results/asap7/vpu_top/eco/6_final
 OWN_CHECKS := rules_lane rules_top flat_lane flat_top vt_lane vt_top scan_lane scan_top xcheck read_schedule
 
 check_rules_lane = flow/scripts/rules_report.sh --level vpu_lane $(LANE_FINAL).odb
@@ -355,6 +356,40 @@ top-final: top-route-inputs
 
 top-gds: top-route-inputs
 	$(top_route_orfs) gds
+
+# post-route repair of the top
+# The first pass loads WC and BC and leaves cfg_clk hold out, the second
+# loads BC alone and repairs what is left, cfg_clk included. The final
+# report, the GDS and the timing at each corner and mode follow, one
+# session each.
+TOP_BASE = $(TOP_HOME)/results/asap7/vpu_top/base
+TOP_ECO = $(TOP_HOME)/results/asap7/vpu_top/eco
+TOP_CORNERS := WC TC BC
+top_eco_orfs = $(top_route_orfs) FLOW_VARIANT=eco \
+	TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(VPU_INPUTS)/vpu_lane_TC.lib'
+
+.PHONY: top-eco
+
+top-eco: $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.gds flow/vpu_top/route_eco.tcl flow/common/corner_report.tcl
+	@mkdir -p $(TOP_ECO)
+	cp $(TOP_BASE)/6_1_fill.odb $(TOP_ECO)/6_0_eco_in.odb
+	cp $(TOP_BASE)/6_1_fill.sdc $(TOP_ECO)/6_0_eco_in.sdc
+	cp $(TOP_BASE)/6_final.spef $(TOP_ECO)/6_0_eco_in.spef
+	rm -f $(TOP_ECO)/6_0_eco_pass1.spef
+	$(top_eco_orfs) VPU_ECO_PASS=two_corners VPU_ECO_IN=6_0_eco_in VPU_ECO_OUT=6_0_eco_pass1 \
+	  RUN_LOG_NAME_STEM=6_0_eco_two_corners RUN_SCRIPT=$(CURDIR)/flow/vpu_top/route_eco.tcl run
+	$(top_eco_orfs) CORNERS=BC VPU_ECO_PASS=one_corner VPU_ECO_IN=6_0_eco_pass1 VPU_ECO_OUT=6_1_fill \
+	  RUN_LOG_NAME_STEM=6_0_eco_one_corner RUN_SCRIPT=$(CURDIR)/flow/vpu_top/route_eco.tcl run
+	cp $(TOP_ECO)/6_0_eco_in.sdc $(TOP_ECO)/6_1_fill.sdc
+	cp $(TOP_ECO)/6_0_eco_in.sdc $(TOP_ECO)/6_final.sdc
+	$(top_eco_orfs) do-6_report
+	$(top_eco_orfs) do-gds
+	for corner in $(TOP_CORNERS); do for mode in func shift; do \
+	  $(top_eco_orfs) CORNERS=$$corner VPU_MODE=$$mode VPU_SDC_DIR=$(CURDIR)/flow/sdc \
+	    RUN_LOG_NAME_STEM=6_corner_$${corner}_$$mode RUN_SCRIPT=$(CURDIR)/flow/common/corner_report.tcl run || exit 1; \
+	done; done
 
 # views for chip integration, from each level's final database
 # LANE_HOME and TOP_HOME may name read-only folders: the sessions log

@@ -5,7 +5,10 @@ set -euo pipefail
 level=$1
 home=$(realpath "$2")
 out=$(realpath -m "$3")
-results=$home/results/asap7/$level/base
+# the top's final database is that of its post-route repair
+stage=base
+[ "$level" = vpu_top ] && stage=eco
+results=$home/results/asap7/$level/$stage
 root=$(cd "$(dirname "$0")/../.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 target="make views (LANE_HOME, TOP_HOME)"
@@ -44,7 +47,7 @@ session() {
   make --no-print-directory -C "$flow_home" \
     DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$home" \
     LOG_DIR="$out/logs" REPORTS_DIR="$out/logs" OBJECTS_DIR="$out/logs" \
-    NUM_CORES="${NUM_CORES:-1}" VPU_VIEWS="$out" VPU_VIEW_SOURCE=6_final \
+    NUM_CORES="${NUM_CORES:-1}" FLOW_VARIANT=$stage VPU_VIEWS="$out" VPU_VIEW_SOURCE=6_final \
     VPU_SDC="$sdc" "$@" run
 }
 for corner in WC TC BC; do

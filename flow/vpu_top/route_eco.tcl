@@ -1,20 +1,41 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+load_design $::env(VPU_ECO_IN).odb 6_0_eco_in.sdc
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
-# parasitics of the routed layout at both corners
-foreach corner {WC BC} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+# parasitics of the routed layout, for each loaded corner: the flow's
+# extraction for the first pass, a new one after its changes
+if {[file exists $::env(RESULTS_DIR)/$::env(VPU_ECO_IN).spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(VPU_ECO_IN).spef
+  }
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
-report_worst_slack -min -digits 1
+
+# The first pass loads WC and BC, where cfg_clk takes WC latency up to its
+# gate at BC too (hold misses of up to 155 ps that one corner shows met), so
+# it leaves cfg_clk hold to the second pass, which loads BC alone.
+set pass $::env(VPU_ECO_PASS)
+if {$pass eq "two_corners"} {
+  set_false_path -hold -to [get_clocks cfg_clk]
+}
 report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set block [ord::get_db_block]
+set output $::env(RESULTS_DIR)/$::env(VPU_ECO_OUT).odb
+if {$pass eq "one_corner" && [worst_slack -min] >= $::env(HOLD_SLACK_MARGIN)} {
+  utl::info FLW 951 "one-corner pass: hold met at [lindex $::env(CORNERS) 0], database unchanged"
+  write_db $output
+  exit
+}
 
 # state before the repair
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 set wired [dict create]
 foreach net [$block getNets] {
@@ -26,11 +47,18 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# hold repair
+# repair
 # repair_timing takes up the wires of every net that it touches, also of
 # buffers that it tries and takes back, so the nets to reroute are found by
 # comparing wires before and after, not from the cells that changed.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {$pass eq "two_corners"} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  repair_timing -setup -setup_margin 0 -verbose
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+if {$pass eq "two_corners"} {
+  unset_path_exceptions -hold -to [get_clocks cfg_clk]
+}
 
 # legalise only new and resized cells
 set changed {}
@@ -40,7 +68,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
     continue
   }
-  lassign [dict get $before $name] master x y status
+  lassign [dict get $before $name] master status
   if {[[$inst getMaster] getName] ne $master} {
     lappend changed $inst
   } elseif {$status eq "PLACED"} {
@@ -50,7 +78,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 3] eq "PLACED"} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq "PLACED"} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -77,11 +105,11 @@ foreach name [dict keys $reroute] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 950 "[llength $changed] cells new or resized, [dict size $reroute] nets to reroute"
+utl::info FLW 950 "$pass pass: [llength $changed] cells new or resized, [dict size $reroute] nets to reroute"
 global_route -end_incremental
 
 # detailed route of the changed nets
-set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_${pass}_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
@@ -91,4 +119,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $output
