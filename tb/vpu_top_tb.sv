@@ -274,6 +274,57 @@ module vpu_top_tb;
     previous_cfg_phase = seen.cfg_phase;
   endtask
 
+  // quiet ports
+
+  // edge ej is the j-th clk edge after a reset input falls, and a port is
+  // quiet at ej when the value that edge samples is low
+  localparam int CORE_QUIET_EDGE = 3;
+  localparam int PHASE_HELD_EDGE = 4;
+
+  int core_reset_edge = 0;
+  int axi_reset_edge = 0;
+  int axi_reset_cfg_edges = 0;
+  int both_reset_edge = 0;
+
+  // cfg_edges counts the cfg_clk edges from e3 on, this one included
+  function automatic bit axi_quiet_due(int clk_edge, int cfg_edges);
+    return clk_edge >= 3;
+  endfunction
+
+  task automatic expect_quiet(string port, bit value, string reset, int at);
+    if (value)
+      fail($sformatf("%s not quiet at edge e%0d after %s fell", port, at, reset));
+  endtask
+
+  // every edge while the reset input stays low, the first reset included
+  task automatic check_quiet(bit cfg_edge);
+    core_reset_edge = rst_n ? 0 : core_reset_edge + 1;
+    axi_reset_edge = axi_aresetn ? 0 : axi_reset_edge + 1;
+    both_reset_edge = (rst_n || axi_aresetn) ? 0 : both_reset_edge + 1;
+    if (axi_reset_edge < 3)
+      axi_reset_cfg_edges = 0;
+    else if (cfg_edge)
+      axi_reset_cfg_edges++;
+
+    if (core_reset_edge >= CORE_QUIET_EDGE) begin
+      expect_quiet("op_ready", seen.op_ready, "rst_n", core_reset_edge);
+      expect_quiet("ld_ready", seen.ld_ready, "rst_n", core_reset_edge);
+      expect_quiet("st_valid", seen.st_valid, "rst_n", core_reset_edge);
+    end
+
+    if (axi_reset_edge != 0 && axi_quiet_due(axi_reset_edge, axi_reset_cfg_edges)) begin
+      expect_quiet("axi_awready", seen.awready, "axi_aresetn", axi_reset_edge);
+      expect_quiet("axi_wready", seen.wready, "axi_aresetn", axi_reset_edge);
+      expect_quiet("axi_arready", seen.arready, "axi_aresetn", axi_reset_edge);
+      expect_quiet("axi_bvalid", seen.bvalid, "axi_aresetn", axi_reset_edge);
+      expect_quiet("axi_rvalid", seen.rvalid, "axi_aresetn", axi_reset_edge);
+    end
+
+    if (both_reset_edge >= PHASE_HELD_EDGE && !seen.cfg_phase)
+      fail($sformatf("cfg_phase not held high at edge e%0d after both resets fell",
+                     both_reset_edge));
+  endtask
+
   // operation link
 
   function automatic bit writes_register(op_t op);
@@ -609,6 +660,7 @@ module vpu_top_tb;
                axi_rready, op_valid, seen.op_ready, ld_valid, seen.ld_ready, seen.st_valid,
                st_ready);
     check_resets(cfg_edge);
+    check_quiet(cfg_edge);
     if (at_edge < 131072)
       core_reset_log[at_edge] = core_in_reset();
     if (armed) begin
