@@ -304,8 +304,10 @@ releases, and ``axi_awready`` and ``axi_arready`` at the second ``cfg_clk``
 edge after it. A transfer offered in the first cycle after the release
 waits for ready as any other.
 
-The synchronized reset is low after e2. Each handshake output is a
-register ANDed with it, so the value that edge e3 samples is low. A port
+The synchronized reset is low after e2. Each handshake output on ``clk`` is
+a register ANDed with it, so the value that edge e3 samples is low. The
+AXI4-Lite outputs are ANDed with the port's copy of it, which the first
+``cfg_clk`` edge at or after e3 takes low. A port
 is quiet at an edge when the value sampled there is low, or high for
 ``cfg_phase``. It stays quiet at every later edge while its reset input is
 low (for ``cfg_phase``, while both are low). The table lists the first
@@ -317,21 +319,25 @@ Port               Reset input      Quiet from
 ``op_ready``       ``rst_n``        e3
 ``ld_ready``       ``rst_n``        e3
 ``st_valid``       ``rst_n``        e3
-``axi_awready``    ``axi_aresetn``  e3
-``axi_wready``     ``axi_aresetn``  e3
-``axi_arready``    ``axi_aresetn``  e3
-``axi_bvalid``     ``axi_aresetn``  e3
-``axi_rvalid``     ``axi_aresetn``  e3
+``axi_awready``    ``axi_aresetn``  second ``cfg_clk`` edge at
+                                    or after e3
+``axi_wready``     ``axi_aresetn``  second ``cfg_clk`` edge at
+                                    or after e3
+``axi_arready``    ``axi_aresetn``  second ``cfg_clk`` edge at
+                                    or after e3
+``axi_bvalid``     ``axi_aresetn``  second ``cfg_clk`` edge at
+                                    or after e3
+``axi_rvalid``     ``axi_aresetn``  second ``cfg_clk`` edge at
+                                    or after e3
 ``cfg_phase``      both             e4 of the later input, held high
 ``scan_out``       none             never, it has no function while
                                     ``scan_en`` is 0
 =================  ===============  =========================================
 
 Edges are counted on ``clk`` for both resets, e1 being the first ``clk``
-edge after the reset input falls. The AXI4-Lite outputs are gated by the
-synchronized reset on ``clk`` and not by a ``cfg_clk`` register, so they
-are low at e3 whether or not e3 is a ``cfg_clk`` edge, and the master sees
-them low at every ``cfg_clk`` edge from e3 on. The phase flop is set at
+edge after the reset input falls. The AXI4-Lite outputs are quiet from e5
+or e6 while ``cfg_clk`` rises at every other edge, and from e4 while both
+resets hold it at the ``clk`` rate. The phase flop is set at
 edge e3 of the later of the two reset inputs, which holds ``cfg_phase``
 high from e4. Data outputs are not listed, since they are read only with
 their valid.

@@ -296,7 +296,7 @@ module vpu_top_tb;
 
   // cfg_edges counts the cfg_clk edges from e3 on, this one included
   function automatic bit axi_quiet_due(int clk_edge, int cfg_edges);
-    return clk_edge >= 3;
+    return cfg_edges >= 2;
   endfunction
 
   task automatic expect_quiet(string port, bit value, string reset, int at);
