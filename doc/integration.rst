@@ -67,6 +67,36 @@ orientation.
   and k + 4 lie below column k (k = 0 to 3), and the columns are numbered
   from the west.
 
+The pins are placed by the floorplan script. Each is a rectangle on the die
+edge, 0.192 x 0.024 um on M4 on the west edge and 0.032 x 0.256 um on M7 on
+the south edge. The centres below are those of run m3-top-route, in um from
+the unit's origin.
+
+==============================  =====  =====  ==============================
+Pins                            Edge   Layer  Centres
+==============================  =====  =====  ==============================
+``clk``                         west   M4     y = 1.020
+``axi_aresetn``, ``rst_n``      west   M4     y = 3.036, 3.420
+``op_data[63:0]``               west   M4     y = 5.436 to 29.628
+``op_ready``, ``op_valid``      west   M4     y = 30.012, 30.396
+AXI4-Lite write channels        west   M4     y = 32.412 to 53.532
+AXI4-Lite read channels         west   M4     y = 55.548 to 74.364
+``cfg_phase``                   west   M4     y = 76.380
+``scan_en``                     west   M4     y = 78.396
+``scan_in[71:0]``               west   M4     y = 78.780 to 106.044
+``scan_out[71:0]``              west   M4     y = 108.060 to 135.324
+``ld_ready``, ``ld_valid``,     south  M7     x = 6.864, 10.512, 15.632,
+``st_ready``, ``st_valid``                    19.344
+load data of lanes k, k + 4     south  M7     x = 29.3 + 93.3 k to 64.3 + 93.3 k
+store data of lanes k, k + 4    south  M7     x = 64.5 + 93.3 k to 101.0 + 93.3 k
+==============================  =====  =====  ==============================
+
+Within a group the pins run in bit order, the lowest bit first (south to
+north on the west edge, west to east on the south edge). The data bits of
+lanes k and k + 4 alternate, bit i of lane k ahead of bit i of lane k + 4.
+Column pitch and offsets are rounded to 0.1 um in the table, and the LEF
+abstract gives every pin exactly.
+
 The unit routes its signals on M1 to M7. M8 and M9 over the outline carry
 only its power mesh. One track in five on M6 and M7 stays free of the unit's
 signals over the whole outline, for the core's L2 request and debug routes.
@@ -83,6 +113,12 @@ The unit's insertion delay from the ``clk`` pin to its flops is at most
 595 ps at SS, and its skew across the hierarchy at most 100 ps. The core's
 clock tree should deliver the issue stage's and the load-store unit's flops
 at the unit's insertion, so that the port budgets below hold.
+
+The unit keeps its port registers within 62.5 ps (5% of the period) of
+their mean arrival. The skew kept for the load-store unit is the rest of
+the 100 ps across the hierarchy: its link flops should be clocked within
+37.5 ps of that mean, so that the two ends of every link path are at most
+100 ps apart. The issue stage has the same budget on the operation link.
 
 On the routed top of run m2-top-route (try 14), flat timing at SS gave
 537.2 ps from the ``clk`` pin to the latest flop, of which 305.3 ps to the
