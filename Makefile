@@ -33,6 +33,7 @@ help:
 	@echo "flow:    lane-synth lane-place lane-abstract top-synth top-place"
 	@echo "records: lane-report top-report [REPORT_SOURCE=stage] lane-picture top-picture"
 	@echo "routed:  results (both levels to GDS) checks (own checks) signoff (both levels)"
+	@echo "         routed-pictures [TOP_PICTURE_VARIANT=eco] [PICTURES=doc/figures]"
 	@echo "checks:  ci-flow ci"
 
 # product rules, from the installed kit
@@ -126,10 +127,15 @@ lane-picture: lane-place
 top-picture: top-place
 	flow/common/picture.sh $(BUILD)/vpu_top vpu_top doc/figures/vpu_top_placed.png
 
+# routed pictures from each level's final GDS, the top's after post-route
+# repair
+TOP_PICTURE_VARIANT ?= eco
+PICTURES ?= doc/figures
+
 .PHONY: routed-pictures
 routed-pictures:
-	flow/common/picture.sh $(LANE_HOME) vpu_lane doc/figures/vpu_lane_routed.png 6_final
-	flow/common/picture.sh $(TOP_HOME) vpu_top doc/figures/vpu_top_routed.png 6_final
+	flow/common/picture.sh $(LANE_HOME) vpu_lane $(PICTURES)/vpu_lane_routed.png 6_final base
+	flow/common/picture.sh $(TOP_HOME) vpu_top $(PICTURES)/vpu_top_routed.png 6_final $(TOP_PICTURE_VARIANT)
 
 # flow gate on the placed lane
 GATE_DB ?= $(LANE_RESULTS)/3_place.odb
