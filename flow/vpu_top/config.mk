@@ -49,6 +49,8 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # M7 paths, where no row is left, so their buffers sit at the spine's edge
 # of each column, at the end of the M7 wire over the lane.
 export DONT_BUFFER_PORTS = 0
+# buffer_ports takes the smallest buffer, here a hold cell of 40 to 80 ps
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 
 # electrical repair
 # Long M7 wires over the lanes gain slew from placement estimates to the

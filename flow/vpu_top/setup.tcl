@@ -33,3 +33,52 @@ set ::vpu_strap(M6) {offset 0.513 width 0.288 spacing 0.096 pitch 5.400}
 set ::vpu_strap(M7) {offset 2.000 width 0.544 spacing 0.320 pitch 10.800}
 set ::vpu_strap(M8) {offset 4.000 width 1.600 spacing 1.600 pitch 21.600}
 set ::vpu_strap(M9) {offset 4.000 width 1.600 spacing 1.600 pitch 21.600}
+
+# port buffers of the load and store data
+# Their pins lie on the south edge under the lanes' M7 paths, where no row
+# is left, and global placement put some of the buffers in the west column
+# or under a lane's edge. Those wires then crossed the lanes sideways on M6,
+# which is closed over the lanes (1,875 M6 overflows at global route in a
+# trial of this flow). Each buffer goes to the spine's south edge, straight
+# north of its pin, and legalisation takes it to the nearest free site.
+proc vpu_place_port_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set south_top -1
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vpu_lane" && [$inst getOrient] eq "R0"} {
+      set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  if {$south_top < 0} {
+    return
+  }
+  set y [expr {$south_top + round(2.5 * $dbu)}]
+  set near [expr {round(5.0 * $dbu)}]
+
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(ld|st)_data\[} [$bterm getName]]} {
+      continue
+    }
+    set pin [lindex [$bterm getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach term [[$bterm getNet] getITerms] {
+      set inst [$term getInst]
+      if {![regexp {^(input|output)[0-9]+$} [$inst getName]] || ![$inst isPlaced]} {
+        continue
+      }
+      lassign [$inst getLocation] inst_x inst_y
+      if {abs($inst_x - $x) + abs($inst_y - $y) <= $near} {
+        continue
+      }
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    utl::info FLW 930 "$moved port buffers of the data pins moved to the spine's south edge"
+  }
+}
+vpu_place_port_buffers
