@@ -62,6 +62,9 @@ proc vpu_place_port_buffers {} {
       continue
     }
     set pin [lindex [$bterm getBPins] 0]
+    if {$pin eq ""} {
+      continue
+    }
     set box [lindex [$pin getBoxes] 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     foreach term [[$bterm getNet] getITerms] {
