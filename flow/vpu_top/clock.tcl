@@ -183,7 +183,7 @@ proc vpu_clock_before_tree {} {
   }
 
   # TritonCTS splits -clk_nets at white space, so the names go as one word.
-  set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 -clk_nets [join $clock_nets " "]]
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $clock_nets " "]]
 }
 
 proc vpu_mean_arrival {names} {
