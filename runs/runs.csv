@@ -35,3 +35,5 @@ m3-top-clock,vpu_top,4_1_cts,-164.2,,-17.1,,,,,own trunk on try 14's placement; 
 m3-top-clock,vpu_top,5_1_grt,,,,0,,,,97 trunk guides below M6 over 5 um (try 14: 136); stage repair skipped
 m3-closure,vpu_lane,6_final,0,0,7,0,0,3118,18210,try 14's lane layout signed off again at commit a285c59 (lane checks armed at reset); SIGNOFF PASS 29 checks
 m3-closure,vpu_top,6_final,-94.0,-794.5,-26.8,0,0,45184,32841,try 14's layout signed off again at commit a285c59 with the shift reset exception and unread inputs listed; SIGNOFF OPEN on drc (36 M6.AUX.3 deck markers) slack clocks electrical; gatesim 24 of 24; shift hold -16.1 ps SS (was -112.6)
+m3-lane-route,vpu_lane,4_1_cts,,,,,,,,register files clocked from their own buffers (commit bbaca3a); 812 hold buffers (was 1150); file clock pins 212-216 ps against registers at 204.5 ps mean (flow estimate)
+m3-lane-route,vpu_lane,6_final,16.0,0,7.4,0,0,2096,,sign-off figures; SIGNOFF PASS 29 checks; lane skew 33.9 ps SS (was 92.1); trunk below M5 0 (was 1 segment)
