@@ -62,4 +62,7 @@ The sign-off mutant run lists two survivors in the lane, both also present
 before: ``rtl/vpu_rf.sv:67`` (``!rst_n`` stuck at 0 in a clock-gate
 enable) and ``rtl/vpu_lane_ctrl.sv:117`` (``hit_b`` stuck at 1 in a bank
 read enable). The second is caught by ``scripts/read_schedule.sh``, which
-the sign-off bench cannot run. The first is not caught by any test.
+the sign-off bench cannot run. The first is not caught by any test: the
+gate only clocks the reset into ``operand_b``, which every beat that reads
+it has written first, so the stale value reaches no output. This is
+reasoned from the RTL and not proven.
