@@ -14,23 +14,17 @@ if {[file exists $::env(RESULTS_DIR)/$::env(VPU_ECO_IN).spef]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
 
-# The first pass loads WC and BC, where cfg_clk takes WC latency up to its
-# gate at BC too (hold misses of up to 155 ps that one corner shows met), so
-# it leaves cfg_clk hold to the second pass, which loads BC alone.
+# Each pass loads one corner, as sign-off does: setup and slew at WC, hold
+# at BC. With both loaded, cfg_clk took WC latency up to its gate at BC
+# too, and the tree stage's repair put hold buffers on paths that a
+# session with one corner shows met (one of 86 ps on ld_valid, whose setup
+# then missed).
 set pass $::env(VPU_ECO_PASS)
-if {$pass eq "two_corners"} {
-  set_false_path -hold -to [get_clocks cfg_clk]
-}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 set block [ord::get_db_block]
 set output $::env(RESULTS_DIR)/$::env(VPU_ECO_OUT).odb
-if {$pass eq "one_corner" && [worst_slack -min] >= $::env(HOLD_SLACK_MARGIN)} {
-  utl::info FLW 951 "one-corner pass: hold met at [lindex $::env(CORNERS) 0], database unchanged"
-  write_db $output
-  exit
-}
 
 # state before the repair
 set before [dict create]
@@ -51,13 +45,11 @@ global_route -start_incremental
 # repair_timing takes up the wires of every net that it touches, also of
 # buffers that it tries and takes back, so the nets to reroute are found by
 # comparing wires before and after, not from the cells that changed.
-if {$pass eq "two_corners"} {
+if {$pass eq "setup"} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin 0 -verbose
-}
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
-if {$pass eq "two_corners"} {
-  unset_path_exceptions -hold -to [get_clocks cfg_clk]
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
 }
 
 # legalise only new and resized cells
@@ -106,6 +98,12 @@ foreach name [dict keys $reroute] {
   }
 }
 utl::info FLW 950 "$pass pass: [llength $changed] cells new or resized, [dict size $reroute] nets to reroute"
+if {[llength $changed] == 0 && [dict size $reroute] == 0} {
+  utl::info FLW 951 "$pass pass: nothing to repair at [lindex $::env(CORNERS) 0], database unchanged"
+  global_route -end_incremental
+  write_db $output
+  exit
+}
 global_route -end_incremental
 
 # detailed route of the changed nets
