@@ -60,7 +60,9 @@ First review
      - serious
      - Ports are gated by the same synchronized reset that resets the
        logic behind them, so no transfer is accepted while that logic is
-       in reset. See also case 1 of the second review.
+       in reset. The AXI4-Lite port takes a ``cfg_clk`` copy of its
+       synchronized reset, which both resets and gates it. See also case 1
+       of the second review.
      - ``reset_core``, ``reset_axi``, ``reset_both``, ``reset_random``:
        no handshake completes while the synchronized reset is asserted.
    * - 6
