@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(VPU_ECO_IN).odb 6_0_eco_in.sdc
+source $::env(VPU_INPUTS)/setup.tcl
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
