@@ -364,17 +364,17 @@ top-gds: top-route-inputs
 	$(top_route_orfs) gds
 
 # post-route repair of the top
-# One corner a session, as sign-off reads them: slew and setup at WC, hold
-# at BC, and setup at WC again for what the hold buffers took. Each pass
-# reroutes only the nets that it changed. The final report, the GDS and
-# the timing at each corner and mode follow, one session each.
+# One corner a session, as sign-off reads them: slew and setup at WC, then
+# hold at BC, which detail-routes the nets of both passes. The final
+# report, the GDS and the timing at each corner and mode follow, one
+# session each, and show what the hold buffers took from setup.
 TOP_BASE = $(TOP_HOME)/results/asap7/vpu_top/base
 TOP_ECO = $(TOP_HOME)/results/asap7/vpu_top/eco
 TOP_CORNERS := WC TC BC
 top_eco_orfs = $(top_route_orfs) FLOW_VARIANT=eco \
 	TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(VPU_INPUTS)/vpu_lane_TC.lib'
 top_eco_pass = $(top_eco_orfs) CORNERS=$(1) VPU_ECO_PASS=$(2) VPU_ECO_IN=$(3) VPU_ECO_OUT=$(4) \
-	RUN_LOG_NAME_STEM=6_0_eco_$(4) RUN_SCRIPT=$(CURDIR)/flow/vpu_top/route_eco.tcl run
+	VPU_ECO_ROUTE=$(5) RUN_LOG_NAME_STEM=6_0_eco_$(2) RUN_SCRIPT=$(CURDIR)/flow/vpu_top/route_eco.tcl run
 
 .PHONY: top-eco
 
@@ -385,9 +385,8 @@ $(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.gds flow/vpu_top/route_eco.tcl flow/
 	cp $(TOP_BASE)/6_1_fill.odb $(TOP_ECO)/6_0_eco_in.odb
 	cp $(TOP_BASE)/6_1_fill.sdc $(TOP_ECO)/6_0_eco_in.sdc
 	cp $(TOP_BASE)/6_final.spef $(TOP_ECO)/6_0_eco_in.spef
-	$(call top_eco_pass,WC,setup,6_0_eco_in,6_0_eco_setup)
-	$(call top_eco_pass,BC,hold,6_0_eco_setup,6_0_eco_hold)
-	$(call top_eco_pass,WC,setup,6_0_eco_hold,6_1_fill)
+	$(call top_eco_pass,WC,setup,6_0_eco_in,6_0_eco_setup,0)
+	$(call top_eco_pass,BC,hold,6_0_eco_setup,6_1_fill,1)
 	cp $(TOP_ECO)/6_0_eco_in.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(TOP_ECO)/6_0_eco_in.sdc $(TOP_ECO)/6_final.sdc
 	$(top_eco_orfs) do-6_report

@@ -4,15 +4,11 @@ source $::env(VPU_INPUTS)/setup.tcl
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
-# parasitics of the routed layout, for each loaded corner: the flow's
-# extraction for the first pass, a new one after its changes
-if {[file exists $::env(RESULTS_DIR)/$::env(VPU_ECO_IN).spef]} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(VPU_ECO_IN).spef
-  }
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# parasitics of the routed layout from the flow's extraction; nets that an
+# earlier pass changed have none and are taken as their pins alone, which
+# makes their paths faster, so hold is judged on the safe side
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_in.spef
 }
 
 # Each pass loads one corner, as sign-off does: setup and slew at WC, hold
@@ -26,6 +22,18 @@ report_worst_slack -min -digits 1
 
 set block [ord::get_db_block]
 set output $::env(RESULTS_DIR)/$::env(VPU_ECO_OUT).odb
+
+# signal nets with guides but no wires, left by an earlier pass
+proc vpu_unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} &&
+        [llength [$net getGuides]] > 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
 
 # state before the repair
 set before [dict create]
@@ -100,12 +108,23 @@ foreach name [dict keys $reroute] {
 }
 utl::info FLW 950 "$pass pass: [llength $changed] cells new or resized, [dict size $reroute] nets to reroute"
 if {[llength $changed] == 0 && [dict size $reroute] == 0} {
-  utl::info FLW 951 "$pass pass: nothing to repair at [lindex $::env(CORNERS) 0], database unchanged"
+  utl::info FLW 951 "$pass pass: nothing to repair at [lindex $::env(CORNERS) 0]"
   global_route -end_incremental
+  if {$::env(VPU_ECO_ROUTE) == 0 || [llength [vpu_unrouted_nets]] == 0} {
+    write_db $output
+    exit
+  }
+}
+global_route -end_incremental
+
+# An incremental detailed route costs about a full first pass of the
+# router, however few nets changed (a trial on try 14 took 15 minutes for a
+# fifth of it), so the setup pass leaves its nets with guides and no wires,
+# and the hold pass routes both passes' nets at once.
+if {$::env(VPU_ECO_ROUTE) == 0} {
   write_db $output
   exit
 }
-global_route -end_incremental
 
 # detailed route of the changed nets
 set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_${pass}_drc.rpt -verbose 1]
