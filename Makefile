@@ -33,7 +33,7 @@ help:
 	@echo "flow:    lane-synth lane-place lane-abstract top-synth top-place"
 	@echo "records: lane-report top-report [REPORT_SOURCE=stage] lane-picture top-picture"
 	@echo "routed:  results (both levels to GDS) checks (own checks) signoff (both levels)"
-	@echo "         routed-pictures [TOP_PICTURE_VARIANT=eco] [PICTURES=doc/figures]"
+	@echo "         routed-pictures [TOP_PICTURE_VARIANT=base] [PICTURES=doc/figures]"
 	@echo "checks:  ci-flow ci"
 
 # product rules, from the installed kit
@@ -129,7 +129,7 @@ top-picture: top-place
 
 # routed pictures from each level's final GDS, the top's after post-route
 # repair
-TOP_PICTURE_VARIANT ?= eco
+TOP_PICTURE_VARIANT ?= $(TOP_STAGE)
 PICTURES ?= doc/figures
 
 .PHONY: routed-pictures
@@ -238,12 +238,12 @@ results:
 	$(MAKE) --no-print-directory lane-gds NUM_CORES=$(RESULT_CORES)
 	$(MAKE) --no-print-directory lane-route-views
 	$(MAKE) --no-print-directory top-gds NUM_CORES=$(RESULT_CORES)
-	$(MAKE) --no-print-directory top-eco NUM_CORES=$(RESULT_CORES)
 
 # the project's own checks on the routed levels; each runs, and any failure
 # fails the target
 LANE_FINAL = $(LANE_ROUTE_RESULTS)/6_final
-TOP_FINAL = $(TOP_HOME)/results/asap7/vpu_top/eco/6_final
+TOP_STAGE ?= base
+TOP_FINAL = $(TOP_HOME)/results/asap7/vpu_top/$(TOP_STAGE)/6_final
 OWN_CHECKS := rules_lane rules_top flat_lane flat_top vt_lane vt_top scan_lane scan_top xcheck read_schedule
 
 check_rules_lane = flow/scripts/rules_report.sh --level vpu_lane $(LANE_FINAL).odb

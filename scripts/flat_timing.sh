@@ -19,7 +19,7 @@ case "$level" in
 esac
 root=$(cd "$(dirname "$0")/.." && pwd)
 lane_results=$root/build/vpu_lane_route/results/asap7/vpu_lane/base
-top_results=$root/build/vpu_top_route/results/asap7/vpu_top/eco
+top_results=$root/build/vpu_top_route/results/asap7/vpu_top/base
 
 modes="func shift"
 corners="SS FF"

@@ -23,7 +23,7 @@ EOF
 level=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
 lane_results=$root/build/vpu_lane_route/results/asap7/vpu_lane/base
-top_results=$root/build/vpu_top_route/results/asap7/vpu_top/eco
+top_results=$root/build/vpu_top_route/results/asap7/vpu_top/base
 case "$level" in
   vpu_lane)
     [ $# -le 2 ] || usage

@@ -131,7 +131,22 @@ set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_${pass}_drc.rpt -ver
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$arguments
+# The router can stop on a pin without an access point (DRT-1231), on a
+# net that no pass touched, as try 15's hold pass did in its third
+# iteration. The route is then run again from the guides, with every
+# signal net's wires taken up.
+if {[catch {detailed_route {*}$arguments} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  utl::warn FLW 952 "no access point on a pin: every signal net is routed again from its guides"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$arguments
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
