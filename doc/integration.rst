@@ -120,13 +120,13 @@ the 100 ps across the hierarchy: its link flops should be clocked within
 37.5 ps of that mean, so that the two ends of every link path are at most
 100 ps apart. The issue stage has the same budget on the operation link.
 
-On the routed top of run m2-top-route (try 14), flat timing at SS gave
-537.2 ps from the ``clk`` pin to the latest flop, of which 305.3 ps to the
-lane clock pins and 232.2 ps inside a lane, and ``cfg_clk`` reached its
-flops at 394.7 ps. The port budgets count from the mean arrival at the port
-registers, which sign-off measured at 432.7 ps at SS on that layout, with
-the registers within 72.4 ps of it. These figures will change with the
-specified trunk.
+On the routed top of run m3-top-route (try 15), flat timing at SS gave
+640.9 ps from the ``clk`` pin to the latest flop, of which 432.8 ps to the
+lane clock pins and 208.6 ps inside a lane, and ``cfg_clk`` reached its
+flops at 597.5 ps. The first figure is over the 595 ps limit, so the core's
+tree must allow for it until the unit meets it. The port budgets count
+from the mean arrival at the port registers, which sign-off measured at
+539.9 ps at SS on that layout, with the registers within 47.4 ps of it.
 
 ``cfg_clk`` is made inside the unit by a clock gate on ``clk`` and has no
 port. It rises at every second rising edge of ``clk``, at the end of each
@@ -196,20 +196,20 @@ pins, and each lane 1.0% from its own pins. The drop in the core's grid up
 to the M9 pins is outside this limit. For IR analysis every SRAM counts
 2 mW, 64 mW for the 32 SRAMs.
 
-The worst static drop of the last full sign-off runs is given below (lane
-from its sign-off run of the routed lane, top from run m2-top-route, try 14).
-Both will change with the final build.
+The worst static drop of the full sign-off runs is given below (lane from
+run m3-lane-route, top from run m3-top-route, try 15). The top is over its
+share, in the rows at each spine edge, and the sum is over the 3% target.
 
 =========  ==========  ==========  ===============
 Level      VDD         VSS         Limit per rail
 =========  ==========  ==========  ===============
 lane       0.53%       0.49%       1.0%
-top        1.89%       1.62%       2.0%
-sum        2.42%       2.11%       3.0%
+top        8.90%       6.60%       2.0%
+sum        9.43%       7.09%       3.0%
 =========  ==========  ==========  ===============
 
-The same runs give 33.2 mW for one lane, of which 25.9 mW is in its four
-register files, and 270.4 mW for the whole unit at the sign-off power
+The same runs give 33.1 mW for one lane, of which 25.9 mW is in its four
+register files (run m2-lane-checks), and 270.1 mW for the whole unit at the sign-off power
 corner. The register-file share comes from its typical-only model, so these
 power figures are estimates.
 

@@ -37,3 +37,8 @@ m3-closure,vpu_lane,6_final,0,0,7,0,0,3118,18210,try 14's lane layout signed off
 m3-closure,vpu_top,6_final,-94.0,-794.5,-26.8,0,0,45184,32841,try 14's layout signed off again at commit a285c59 with the shift reset exception and unread inputs listed; SIGNOFF OPEN on drc (36 M6.AUX.3 deck markers) slack clocks electrical; gatesim 24 of 24; shift hold -16.1 ps SS (was -112.6)
 m3-lane-route,vpu_lane,4_1_cts,,,,,,,,register files clocked from their own buffers (commit bbaca3a); 812 hold buffers (was 1150); file clock pins 212-216 ps against registers at 204.5 ps mean (flow estimate)
 m3-lane-route,vpu_lane,6_final,16.0,0,7.4,0,0,2096,,sign-off figures; SIGNOFF PASS 29 checks; lane skew 33.9 ps SS (was 92.1); trunk below M5 0 (was 1 segment)
+m3-top-route-15,vpu_top,4_1_cts,,,,,,,,own trunk with default leaf clusters (commit b56cc23); 4005 hold buffers (try 14: 6566); estimate skew across the hierarchy 54.1 ps
+m3-top-route-15,vpu_top,5_1_grt,,,,0,,,,every port buffered; data port buffers at the spine edge; try with clusters of 12 stopped here on GRT-0229
+m3-top-route-15,vpu_top,5_2_route,,,,,1,,,ten passes: 10336 1160 ... 42 30 ... 1; one M7 spacing marker by the st_data[318] pin
+m3-top-route-15,vpu_top,6_0_eco,,,,,,,,post-route repair: setup pass at WC +16.6 ps and 68 slew buffers; hold pass at BC 1215 buffers to +10.0 ps; detailed route 4811 then 634 violations then DRT-1231; no database
+m3-top-route-15,vpu_top,6_final,-15.1,-271.8,-61.6,0,1,5035,,sign-off figures at commit 743e9aa; SIGNOFF FAIL 26 passed; failed ir (8.90% VDD); open routing slack electrical; clocks and drc pass; flat skew 104.4 ps SS; insertion 640.9 ps

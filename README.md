@@ -12,50 +12,47 @@ macros each, and the top `vpu_top`.
 
 <img src="doc/figures/vpu_top_routed.png" width="520" alt="routed vpu_top, two rows of four lanes on a spine">
 
-`vpu_top` routed (run m2-top-route, try 14): eight lanes in two rows, drawn
-as their obstructions, on the spine that holds the column stages, with the
-queue, sequencer, registers and AXI4-Lite port in the west column. The
-channels between lanes carry wires only.
+`vpu_top` routed (run m3-top-route, try 15), drawn from its GDS with the
+lanes' own layout: eight lanes in two rows on the spine that holds the
+column stages, with the queue, sequencer, registers and AXI4-Lite port in
+the west column. The channels between lanes carry wires only.
 
 ## Targets and results
 
-The lane's figures come from its build of commit `9cb6651` (its layout is
-unchanged since), the top's from try 14 of run m2-top-route, built from
-commit `b941c6c`. Both levels were signed off again on those layouts at
-commit `a285c59` (run m3-closure, with the constraint, configuration and
-check fixes of that run). The RTL was frozen at commit `5fb82c1`; the only
-change since arms the lane's assertions at the lane's own reset, for the
-gate-level runs. `vpu_lane` is signed off. `vpu_top` is routed to GDS with
-no detailed-route violation; its full sign-off run ends open on the items
-in `signoff/pending`.
+The lane's figures come from run m3-lane-route, built at commit `bbaca3a`;
+the top's from try 15 of run m3-top-route, built at commit `1284338`, its
+tree stage onward again at `b56cc23` and its final report at `1e61719`. Both
+full sign-off runs and the own checks ran on those layouts at commit
+`1e61719` or later files of the same content. `vpu_lane` is signed off.
+`vpu_top` is not: its full sign-off run ends `SIGNOFF FAIL vpu_top: 26
+passed; failed: ir; open: routing, slack, electrical`. The static IR drop
+was found in that run and is now a pending row too, so the same layout
+would end open, and it fails four of the project's own targets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock at SS, lane | 1.25 ns, setup met | +7.1 ps at sign-off, 5% OCV, 40 ps uncertainty | m2-lane-checks |
-| hold, lane | met at SS and FF | +6.6 ps at sign-off; flat run +6.6 ps at FF | m2-lane-checks |
-| clock at SS, top | 1.25 ns, setup met | -94.0 ps at sign-off (ld_valid into the sequencer, 23 endpoints); AXI4-Lite ready/valid outputs -70.5 ps | m2-top-route |
-| hold, top | met at SS and FF | -16.1 ps SS, -26.8 ps FF at sign-off in func and shift (shift was -112.6 ps from `axi_aresetn` before the resets' exception) | m3-closure |
+| clock at SS, lane | 1.25 ns, setup met | +16.0 ps at sign-off, 5% OCV, 40 ps uncertainty | m3-lane-route |
+| hold, lane | met at SS and FF | +7.4 ps at sign-off; flat run +7.4 ps at FF | m3-lane-route |
+| clock at SS, top | 1.25 ns, setup met | -15.1 ps at sign-off (`st_ready` into a column's head register, 43 endpoints); the `ld_valid` and AXI4-Lite misses of try 14 are gone | m3-top-route |
+| hold, top | met at SS and FF | -8.0 ps SS, -38.0 ps FF in func at sign-off (368 endpoints at FF); shift -61.6 ps (`axi_wdata[1]`) | m3-top-route |
 | FP8 MACs per lane cycle | at least 8 | 8.0 | bench `+test=workload` |
 | BF16 MACs per lane cycle | at least 4 | 4.0 | bench `+test=workload` |
 | accumulator read to write-back | at most 8 cycles | 7, lane assertion in every bench run | bench |
-| lane instances | at most 38,000 | 18,210 routed (17,532 logic cells) | m2-lane-checks |
-| top instances | at most 34,000 | 32,841 routed (31,082 logic cells, 1,759 taps and endcaps); sign-off size passes | m2-top-route |
 | lane count N | 6 to 8, nearest 169,000 placed | 8 (8 x 16,322 + 29,788 = 160,364 at first placement) | m1-top-place |
-| utilisation | lane 52% at start | lane 52.4% at start, 57.6% routed; top 34.1% routed | m1-lane-place, m2-lane-checks, m2-top-route |
-| SLVT share | at most 25% | 0% at both levels (LVT only) | m2-lane-checks, m2-top-route |
-| clk insertion delay | at most 595 ps | 537.2 ps at SS across the hierarchy (top trunk to lane pin 305.3, lane pin to flops 232.2) | m2-top-route |
-| cfg_clk insertion delay | at most 714 ps | 394.7 ps at SS | m2-top-route |
-| skew across the hierarchy | at most 100 ps | 152.4 ps at SS, 115.4 ps at FF: over (top flops 123.5 ps, inside a lane 91.7 ps) | m2-top-route |
-| static IR drop | lane 1.0%, top 2.0% | both pass at sign-off | m2-lane-checks, m2-top-route |
-| rule report | zero of each count | routed lane: 1 trunk segment of 15.5 um on M4; routed top: 108 trunk segments below M6 (1,442 um), 0 on reserved tracks, 0 unpadded | m2-lane-checks, m2-top-route |
-| scan shift | every chain | lane 8 chains of 174 and 175; routed top 72 chains (828 and 829 in the top) | m2-lane-checks, m2-top-route |
-| four-state run of the top | no control output unknown after reset | 0 unknown in 592 edges | `scripts/xcheck.sh` |
-| bank read schedule | every bank read as the specification times it | pass: 557,984 reads in 12 runs, 0 errors; each of the three surviving control mutants fails it | `scripts/read_schedule.sh` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 14 of 20 | m1-mutants |
-| gate-level simulation | every run from random and all-ones starts | 24 of 24 at the top, on both netlists | m3-closure |
-| outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-closure |
-| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (29 checks); vpu_top: SIGNOFF OPEN (26 passed; open: drc, slack, clocks, electrical, each a pending row) | m3-closure |
+| SLVT share | at most 25% | 0% at both levels (LVT only) | m3-lane-route, m3-top-route |
+| clk insertion delay | at most 595 ps | 640.9 ps at SS: over (trunk to lane pin 432.8, lane pin to flops 208.6) | m3-top-route |
+| cfg_clk insertion delay | at most 714 ps | 597.5 ps at SS | m3-top-route |
+| skew across the hierarchy | at most 100 ps | 104.4 ps at SS: over; 80.1 ps at FF (inside a lane 34.1 ps) | m3-top-route |
+| static IR drop | lane 1.0%, top 2.0% | lane passes; top 8.90% VDD, 6.60% VSS: over, in the spine's edge rows | m3-lane-route, m3-top-route |
+| rule report | zero of each count | lane 0 of each; top 74 trunk segments below M6 (697.7 um), 0 on reserved tracks, 0 unpadded | m3-lane-route, m3-top-route |
+| scan shift | every chain | lane 8 chains of 174 and 175; routed top 72 chains (828 and 829 in the top) | m3-lane-route, m3-top-route |
+| four-state run of the top | no control output unknown after reset | pass | `scripts/xcheck.sh`, m3-top-route |
+| bank read schedule | every bank read as the specification times it | pass: 557,984 reads in 12 runs, 0 errors | `scripts/read_schedule.sh`, m3-top-route |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | m3-lane-route, m3-top-route |
+| mutants caught | 85% of 30, 70% of 20 in control logic | lane 96.7% and 95.0%; top 96.7% and 70.0% (survivors listed in the records) | m3-lane-route, m3-top-route |
+| gate-level simulation | every run from random and all-ones starts | 24 of 24 at each level, on both netlists | m3-lane-route, m3-top-route |
+| outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-lane-route, m3-top-route |
+| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (29 checks); vpu_top: not signed off (see Status) | m3-lane-route, m3-top-route |
 
 ## Building
 
@@ -69,12 +66,13 @@ the sign-off checks `lock`, `design` and `bench` for both levels,
 `coverage` for both levels and `mutants` for the top; the lane through
 global placement; the flow gate, the floorplan and scan check and the rule
 report on the placed lane; `signoff run --early` on both levels; and the
-tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit 1d10352 took 14 min 11 s (21 passed, 0 failed).
+tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit da77c7b took 15 min 26 s (21 passed, 0 failed).
 
 | Command | Result |
 |---|---|
 | `make lane-place`, `make top-place` | each level through global placement (the top on the placed lane's views) |
 | `make results` | both levels to GDS on 8 threads: `lane-gds`, `lane-route-views`, `top-gds` |
+| `make top-eco` | the top's post-route repair, one corner a session, then its final report, GDS and timing at each corner and mode (`TOP_STAGE=eco` and `-D top_stage=eco` select its result); its last run stopped in detailed routing, see Status |
 | `make checks` | the project's own checks on the routed levels (logs in `build/checks`) |
 | `make signoff` | full sign-off runs of the lane, then the top |
 | `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDCs of both levels in `build/views`; LEF and Liberty are also kept under `views/` |
@@ -113,33 +111,40 @@ The project's own checks cover what the sign-off command does not judge:
 ## Status
 
 Closed: the specification, interface and arithmetic; the reference model;
-the RTL of both levels, frozen at `5fb82c1`; the testbench, which passes all
-twelve runs and the throughput goals, covers every line and branch, and
-catches the sign-off mutants above their bars (the survivors are listed in
-run m1-mutants); the four-state run of the top; the lane, routed to GDS and
-signed off (`SIGNOFF PASS vpu_lane: 28 passed`), rebuilt from the sources
-with the same figures; the lane's views for the top, one corner a session;
-the project's own checks, each with a test that fails on a bad input.
+the RTL of both levels, frozen at `5fb82c1` and changed once since, from
+sign-off's slack report, to give the AXI4-Lite port a `cfg_clk` copy of its
+reset; the testbench, which passes all twelve runs and the throughput
+goals, covers every line and branch, checks from which edge each port is
+quiet in a reset, and catches the sign-off mutants above their bars; the
+four-state run of the top; the lane, routed to GDS and signed off
+(`SIGNOFF PASS vpu_lane: 29 passed`), with its register files clocked with
+its registers (33.9 ps of skew inside the lane) and no trunk wire below M5;
+the hand-off views of both levels under `views/`, rebuilt from these
+layouts; the project's own checks, each with a test that fails on a bad
+input.
 
-Open, with the unmet figures in `signoff/pending`:
+Open at the top, each a row in `signoff/pending` with its figure and cause:
 
-- The top's full sign-off run on try 14 (run m3-closure) is open on drc,
-  slack, clocks and electrical; each item is a pending row with its figure.
-- The top's layout still has the stock tree with the lanes fed from taps:
-  skew across the hierarchy is 152.4 ps at SS and 108 trunk segments run
-  below M6. The flow now builds its own trunk from the southwest pin with a
-  tap for each column (94.3 ps of skew across the hierarchy in the flow's
-  estimate at the tree, run m3-top-clock), tested through global route but
-  not yet routed or signed off.
-- The M6.AUX.3 markers have their cause fixed in the top's grid (no M5 to M6
-  via in a part overlap, counted on try 14's floorplan), which reaches the
-  layout with the next top run.
-- Inside the lane, the register-file clock pins arrive up to 92 ps apart
-  from the registers, against a 40 ps share, and one 15.5 um trunk segment
-  runs on M4.
-- Not started: the load handshake beside its pins and the AXI4-Lite port's
-  own reset copy (setup), port buffer rows and slew repair (electrical), and
-  the flow's final report one corner a session.
-- The post-route hold ECO (`flow/vpu_top/route_eco.tcl`) has run only its
-  repair, on a copy of try 14 (run m3-closure), and is not yet a stage of
-  `make results`.
+- Setup misses by 15.1 ps at SS from `st_ready` into the column head
+  registers, and hold by 8.0 ps at SS, 38.0 ps at FF and 61.6 ps in shift.
+  The post-route repair (`make top-eco`) met hold in its own session with
+  1,215 buffers, but its detailed route stopped on DRT-1231 after about 70
+  minutes and left no database. The script now reroutes from the guides
+  when that happens; this has not been run.
+- The static IR drop is 8.90% on VDD and 6.60% on VSS against 2%, in the
+  four rows at each spine edge: the 4 um grid halo that removed the
+  M6.AUX.3 markers also ends the M5 straps short of those rows.
+- Twelve pins are over the slew limit at SS, three of them data port
+  buffers at the spine's edge, driven over the M7 wire across a lane.
+- One M7 spacing marker beside the `st_data[318]` pin is left by the
+  detailed route.
+- Own targets: `clk` insertion 640.9 ps against 595 ps, skew across the
+  hierarchy 104.4 ps against 100 ps at SS, and 74 trunk segments below M6.
+
+Closed at the top in this milestone: the clock checks of sign-off (port
+skew and clock slew), the deck's M6.AUX.3 markers, buffers at every port,
+the unread-input list, gate-level simulation, the `ld_valid` and AXI4-Lite
+setup misses, and the flow's last timing report, which now agrees with
+sign-off within 3.7 ps one corner a session (run m3-top-route).
+
+Release 1.0 is not made, since `vpu_top` is not signed off.
