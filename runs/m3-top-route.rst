@@ -150,7 +150,9 @@ under ``views/vpu_top`` rebuilt from it:
   SIGNOFF FAIL vpu_top (not signed off): 26 passed; failed: ir; open: routing, slack, electrical; not applicable: frozen, antenna, faults, record
   figures: ... wire_length_um=3.3518e+05 power_mw=270.12 period_ns=1.25 setup_slack_ns=-0.015092 hold_slack_ns=-0.061566 ...
 
-The IR row was added to ``signoff/pending`` while the run went on. Clocks
+The IR row was added to ``signoff/pending`` while the run went on. A run
+of ``--only ir`` on the same layout then gave ``SIGNOFF PARTIAL vpu_top:
+0 passed; open: ir``, with the same figures. Clocks
 passed (port registers within 47.4 ps of their mean of 539.9 ps at SS,
 clock slew 53.2 ps at TT), and so did drc on its 125 windows, gatesim (24
 of 24), equivalence, crossings and structure. The top's mutant run keeps
