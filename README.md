@@ -21,13 +21,13 @@ the west column. The channels between lanes carry wires only.
 
 The lane's figures come from run m3-lane-route, built at commit `bbaca3a`;
 the top's from try 15 of run m3-top-route, built at commit `1284338`, its
-tree stage onward again at `b56cc23` and its final report at `1e61719`. Both
-full sign-off runs and the own checks ran on those layouts at commit
-`1e61719` or later files of the same content. `vpu_lane` is signed off.
-`vpu_top` is not: its full sign-off run ends `SIGNOFF FAIL vpu_top: 26
-passed; failed: ir; open: routing, slack, electrical`. The static IR drop
-was found in that run and is now a pending row too, so the same layout
-would end open, and it fails four of the project's own targets.
+tree stage onward again at `b56cc23` and its final report at `1e61719`. The
+lane's full sign-off ran at commit `2420c9f` and the top's at `743e9aa`, and
+the own checks on the same files. `vpu_lane` is signed off. `vpu_top` is
+not: its full sign-off run ends `SIGNOFF FAIL vpu_top: 26 passed; failed:
+ir; open: routing, slack, electrical`. The static IR drop was found in that
+run and is now a pending row too (the IR check alone then ends open), and
+the top fails four of the project's own targets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
