@@ -66,7 +66,7 @@ the sign-off checks `lock`, `design` and `bench` for both levels,
 `coverage` for both levels and `mutants` for the top; the lane through
 global placement; the flow gate, the floorplan and scan check and the rule
 report on the placed lane; `signoff run --early` on both levels; and the
-tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit da77c7b took 15 min 26 s (21 passed, 0 failed).
+tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit 72d72ff took 13 min 32 s (21 passed, 0 failed).
 
 | Command | Result |
 |---|---|
