@@ -63,6 +63,11 @@ export CAP_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
+# post-route repair (route_eco.tcl): setup is repaired with room for the
+# full detailed route that follows it, which a trial elsewhere found to
+# move slack by up to 7 ps
+export VPU_ECO_SETUP_MARGIN = 15
+
 # global route
 # Five rounds of rip-up a pass rather than thirty, and the route is kept if
 # it ends congested, for the detailed router to clear. Try 11 ended with no

@@ -6,9 +6,16 @@ source $::env(VPU_INPUTS)/setup.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(LAYER_PARASITICS_FILE)
 
-# parasitics of the routed layout from the flow's extraction; nets that an
-# earlier pass changed have none and are taken as their pins alone, which
-# makes their paths faster, so hold is judged on the safe side
+# parasitics of the routed layout from the flow's extraction
+# The placement estimate is made first, so that the resizer has a source
+# for the nets that it changes: with the SPEF alone it fell back to wire
+# load models (EST-0027), rebuffering failed on every long net of st_ready
+# (RSZ-0075) and the setup pass stopped at -3.0 ps on try 16. The SPEF then
+# replaces the estimate on every net that it names, and a net that an
+# earlier pass changed keeps its placement estimate. (A trial on try 16
+# read -52.3 ps of setup at SS with the SPEF alone and with the estimate
+# under it, as sign-off does.)
+estimate_parasitics -placement
 proc vpu_read_parasitics {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_in.spef
@@ -75,7 +82,9 @@ global_route -start_incremental
 # comparing wires before and after, not from the cells that changed.
 if {$pass eq "setup"} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-  repair_timing -setup -setup_margin 0 -verbose
+  # The margin covers the detailed route that follows the hold pass (every
+  # wire is routed again, see below) and the hold buffers' load.
+  repair_timing -setup -setup_margin $::env(VPU_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
   vpu_port_hold_buffers
@@ -147,11 +156,24 @@ if {$::env(VPU_ECO_ROUTE) == 0} {
   exit
 }
 
-# detailed route of the changed nets
+# detailed route
 # The placed and globally routed state is kept, so that the route can be
-# studied or run again without the repair (try 16's stopped twice on
-# DRT-1231, each time after about an hour).
+# studied or run again without the repair.
 write_db $::env(RESULTS_DIR)/$::env(VPU_ECO_OUT)_placed.odb
+# Every signal wire is taken up and the whole block is routed again from
+# its guides, as the flow's route stage does. An incremental route of the
+# changed nets alone (5,644 nets after 1,148 hold buffers on try 16) cost
+# as much as a full pass and stopped twice on DRT-1231 in its third pass,
+# on scan inputs of column 3 that no pass had touched; the flow's own route
+# of the same placement density never did.
+set taken 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+}
+utl::info FLW 955 "$pass pass: wires of $taken nets taken up, every signal net is routed from its guides"
 set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_${pass}_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
