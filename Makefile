@@ -97,6 +97,7 @@ TOP_FILES := $(TOP_RTL) flow/cells/vpu_clock_gate.v \
 	flow/sdc/vpu_top.func.sdc \
 	flow/vpu_top/setup.tcl flow/vpu_top/floorplan.tcl flow/vpu_top/pdn.tcl \
 	flow/vpu_top/clock.tcl flow/vpu_top/eco.tcl flow/vpu_top/post_tapcell.tcl \
+	flow/vpu_top/trunk_guides.tcl \
 	flow/common/footprint.tcl flow/common/post_floorplan.tcl flow/common/post_global_place.tcl \
 	flow/common/pre_stage.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl \
 	flow/scripts/scan_replace.tcl flow/scripts/scan_stitch.tcl \

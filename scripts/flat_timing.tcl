@@ -192,9 +192,15 @@ if {[info commands ::clock_arrival::edges] eq ""} {
 # clock gates, and the registers behind them go untimed. In shift the enable
 # is left free instead, so functional and shift paths are timed together at
 # the shift period.
+# The shift mode itself holds scan_en at 1, so no path starts at the port:
+# its own paths are cut, as the flow's constraints cut them, and only the
+# gates' clocks gain from freeing it. (Timed, its hold paths into the
+# AXI4-Lite port's scan enables read -39.6 ps on try 16, a path that the
+# mode does not have.)
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
-  puts "note: scan_en left free in shift, the clock gates otherwise pass no rising edge"
+  set_false_path -from [get_ports scan_en]
+  puts "note: scan_en left free in shift, the clock gates otherwise pass no rising edge; paths from the scan_en port are cut, since the mode holds it at 1"
 }
 
 foreach {name pin} [array get ::clock_arrival::chosen] {

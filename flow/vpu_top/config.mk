@@ -94,6 +94,10 @@ export PRE_DETAIL_PLACE_TCL = $(VPU_INPUTS)/pre_stage.tcl
 export PRE_CTS_TCL = $(VPU_INPUTS)/pre_cts.tcl
 export POST_CTS_TCL = $(VPU_INPUTS)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(VPU_INPUTS)/pre_stage.tcl
+# The trunk's guides are written anew on M6 after global routing: see the
+# script for the cause.
+export POST_GLOBAL_ROUTE_TCL = $(VPU_INPUTS)/trunk_guides.tcl
+export VPU_TRUNK_GUIDE_MIN_SPAN = 20
 export PRE_DETAIL_ROUTE_TCL = $(VPU_INPUTS)/pre_stage.tcl
 export PRE_FINAL_REPORT_TCL = $(VPU_INPUTS)/pre_final.tcl
 

@@ -15,6 +15,9 @@ source $::env(LAYER_PARASITICS_FILE)
 # earlier pass changed keeps its placement estimate. (A trial on try 16
 # read -52.3 ps of setup at SS with the SPEF alone and with the estimate
 # under it, as sign-off does.)
+# The fillers are removed ahead of the estimate: removed after it, they
+# leave the estimator with stale nets and repair stops on EST-0104.
+remove_fillers
 estimate_parasitics -placement
 proc vpu_read_parasitics {} {
   foreach corner $::env(CORNERS) {
@@ -49,18 +52,6 @@ report_worst_slack -min -digits 1
 set block [ord::get_db_block]
 set output $::env(RESULTS_DIR)/$::env(VPU_ECO_OUT).odb
 
-# signal nets with guides but no wires, left by an earlier pass
-proc vpu_unrouted_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} &&
-        [llength [$net getGuides]] > 0} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
 # state before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -73,8 +64,14 @@ foreach net [$block getNets] {
   }
 }
 
-remove_fillers
-global_route -start_incremental
+# The flow's route guides are dropped. With them in the database and a
+# placement estimate to work from, the resizer builds its buffer trees on
+# the global routes, and stopped on try 16 with GRT-0703 (no route segment
+# at a moved pin). The hold pass routes the whole block again, globally
+# and in detail, before it writes its database.
+foreach net [$block getNets] {
+  $net clearGuides
+}
 
 # repair
 # repair_timing takes up the wires of every net that it touches, also of
@@ -136,36 +133,14 @@ foreach name [dict keys $reroute] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 950 "$pass pass: [llength $changed] cells new or resized, [dict size $reroute] nets to reroute"
-if {[llength $changed] == 0 && [dict size $reroute] == 0} {
-  utl::info FLW 951 "$pass pass: nothing to repair at [lindex $::env(CORNERS) 0]"
-  global_route -end_incremental
-  if {$::env(VPU_ECO_ROUTE) == 0 || [llength [vpu_unrouted_nets]] == 0} {
-    write_db $output
-    exit
-  }
-}
-global_route -end_incremental
-
-# An incremental detailed route costs about a full first pass of the
-# router, however few nets changed (a trial on try 14 took 15 minutes for a
-# fifth of it), so the setup pass leaves its nets with guides and no wires,
-# and the hold pass routes both passes' nets at once.
+utl::info FLW 950 "$pass pass: [llength $changed] cells new or resized, [dict size $reroute] nets changed"
 if {$::env(VPU_ECO_ROUTE) == 0} {
   write_db $output
   exit
 }
 
-# detailed route
-# The placed and globally routed state is kept, so that the route can be
-# studied or run again without the repair.
-write_db $::env(RESULTS_DIR)/$::env(VPU_ECO_OUT)_placed.odb
-# Every signal wire is taken up and the whole block is routed again from
-# its guides, as the flow's route stage does. An incremental route of the
-# changed nets alone (5,644 nets after 1,148 hold buffers on try 16) cost
-# as much as a full pass and stopped twice on DRT-1231 in its third pass,
-# on scan inputs of column 3 that no pass had touched; the flow's own route
-# of the same placement density never did.
+# Every signal wire is taken up ahead of the global route, so that the
+# router starts from no wires, as in the flow.
 set taken 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -173,7 +148,26 @@ foreach net [$block getNets] {
     incr taken
   }
 }
-utl::info FLW 955 "$pass pass: wires of $taken nets taken up, every signal net is routed from its guides"
+utl::info FLW 955 "$pass pass: wires of $taken nets taken up, every signal net is routed again"
+
+# global route of the whole block, with the flow's settings
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+# the flow's own step after global routing (the trunk's guides on M6)
+if {[info exists ::env(POST_GLOBAL_ROUTE_TCL)] && $::env(POST_GLOBAL_ROUTE_TCL) ne ""} {
+  source $::env(POST_GLOBAL_ROUTE_TCL)
+}
+
+# detailed route
+# The placed and globally routed state is kept, so that the route can be
+# studied or run again without the repair.
+write_db $::env(RESULTS_DIR)/$::env(VPU_ECO_OUT)_placed.odb
+# The whole block was routed again from new guides, as the flow's route
+# stage does. An incremental route of the
+# changed nets alone (5,644 nets after 1,148 hold buffers on try 16) cost
+# as much as a full pass and stopped twice on DRT-1231 in its third pass,
+# on scan inputs of column 3 that no pass had touched; the flow's own route
+# of the same placement density never did.
 set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_${pass}_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
