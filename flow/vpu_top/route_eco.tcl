@@ -218,8 +218,15 @@ while {[catch {tee -file $log [list detailed_route {*}$arguments]} message]} {
   utl::warn FLW 953 "no access point on $pin: $nets nets of [$inst getName] taken up, route $attempt again"
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# the routed state is kept ahead of the fill, since a repair of try 16
+# lost its finished route to an error after the fill
+write_db $::env(RESULTS_DIR)/$::env(VPU_ECO_OUT)_routed.odb
+
+foreach step [list [list filler_placement $::env(FILL_CELLS)] global_connect check_placement] {
+  if {[catch {{*}$step} message]} {
+    utl::warn FLW 956 "[lindex $step 0]: $message\n$::errorInfo"
+    error $message
+  }
+}
 
 write_db $output
