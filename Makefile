@@ -239,11 +239,12 @@ results:
 	$(MAKE) --no-print-directory lane-gds NUM_CORES=$(RESULT_CORES)
 	$(MAKE) --no-print-directory lane-route-views
 	$(MAKE) --no-print-directory top-gds NUM_CORES=$(RESULT_CORES)
+	$(MAKE) --no-print-directory top-eco NUM_CORES=$(RESULT_CORES)
 
 # the project's own checks on the routed levels; each runs, and any failure
 # fails the target
 LANE_FINAL = $(LANE_ROUTE_RESULTS)/6_final
-TOP_STAGE ?= base
+TOP_STAGE ?= eco
 TOP_FINAL = $(TOP_HOME)/results/asap7/vpu_top/$(TOP_STAGE)/6_final
 OWN_CHECKS := rules_lane rules_top flat_lane flat_top vt_lane vt_top scan_lane scan_top xcheck read_schedule
 
@@ -415,5 +416,5 @@ views-lane: $(RULES)
 	flow/common/views.sh vpu_lane $(LANE_HOME) $(VIEWS)/vpu_lane
 
 views-top: $(RULES)
-	LANE_FINAL_ODB=$(abspath $(LANE_HOME))/results/asap7/vpu_lane/base/6_final.odb \
+	LANE_FINAL_ODB=$(abspath $(LANE_HOME))/results/asap7/vpu_lane/base/6_final.odb VPU_TOP_STAGE=$(TOP_STAGE) \
 	  flow/common/views.sh vpu_top $(TOP_HOME) $(VIEWS)/vpu_top

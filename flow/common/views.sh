@@ -5,9 +5,9 @@ set -euo pipefail
 level=$1
 home=$(realpath "$2")
 out=$(realpath -m "$3")
-# the top's final database: base, or eco after the post-route repair
+# the top's final database: eco after the post-route repair, or base
 stage=base
-[ "$level" = vpu_top ] && stage=${VPU_TOP_STAGE:-base}
+[ "$level" = vpu_top ] && stage=${VPU_TOP_STAGE:-eco}
 results=$home/results/asap7/$level/$stage
 root=$(cd "$(dirname "$0")/../.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
