@@ -48,3 +48,8 @@ m3-top-route-16,vpu_top,5_1_grt,,,,0,,,,
 m3-top-route-16,vpu_top,5_2_route,,,,,0,,,seven passes: 10320 1043 562 5 2 2 0 in 78 min
 m3-top-route-16,vpu_top,6_final,-52.3,-6873,-37.9,0,0,5007,,sign-off at commit 7abd2dd; ir 1.89% VDD 1.62% VSS; routing 0; drc pass; clocks pass; slew 3 pins; flat skew 95.7 ps SS; insertion 658.8 ps; 93 trunk segments below M6
 m3-top-route-16,vpu_top,6_0_eco,,,,,,,,commit b220b41; setup pass at WC -52.3 to -3.0 ps and 14 slew buffers; hold pass at BC 1148 buffers; detailed route 8320 then 721 violations then DRT-1231 on a scan input; retry from the first pass 8967 then 1357 then DRT-1231 on the next entry's flop; stopped
+m3-top-route-17,vpu_top,4_1_cts,,,,,,,,commit ad66f1c; database equal to try 16's (hash 74bb7fc0); 3583 hold buffers
+m3-top-route-17,vpu_top,5_1_grt,,,,0,,,,trunk guides on M6 for 5 nets (vpu_clock_spine_1 and vpu_clock_quarter_0 had M4 and M5 guides in try 16)
+m3-top-route-17,vpu_top,5_2_route,,,,,0,,,seven passes: 10263 1028 547 11 4 4 0 in 77 min
+m3-top-route-17,vpu_top,6_0_eco,,,,0,0,,,commit 7cf21f0 script; setup pass at WC -45.8 to +6.2 ps on placement estimates and 14 slew buffers; hold pass at BC 1091 buffers and 2204 cells moved; full global route (no overflow) and detailed route 10183 1190 594 10 1 1 0 in 73 min
+m3-top-route-17,vpu_top,6_final,-28.2,-898,-23.8,0,0,5120,,sign-off --record at commit 520961b: SIGNOFF OPEN, 28 passed, open slack and electrical; slew 8 pins at SS; ir 1.89% VDD 1.62% VSS; drc pass; flat insertion 618.0 ps; flat skew 105.8 ps SS; 74 trunk segments below M6

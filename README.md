@@ -12,46 +12,47 @@ macros each, and the top `vpu_top`.
 
 <img src="doc/figures/vpu_top_routed.png" width="520" alt="routed vpu_top, two rows of four lanes on a spine">
 
-`vpu_top` routed (run m3-top-route-16, try 16), drawn from its GDS with the
-lanes' own layout: eight lanes in two rows on the spine that holds the
-column stages, with the queue, sequencer, registers and AXI4-Lite port in
-the west column. The channels between lanes carry wires only.
+`vpu_top` routed and repaired (run m3-top-route-17, try 17), drawn from
+its GDS with the lanes' own layout: eight lanes in two rows on the spine
+that holds the column stages, with the queue, sequencer, registers and
+AXI4-Lite port in the west column. The channels between lanes carry wires
+only.
 
 ## Targets and results
 
 The lane's figures come from run m3-lane-route, built at commit `bbaca3a`
-and signed off again at `b220b41`; the top's from try 16 of run
-m3-top-route-16, built at commit `0a84276` and signed off (with `--record`)
-at `7abd2dd`, before its post-route repair, which has not given a
-routed database. The own checks ran on the same files. `vpu_lane` is signed
-off. `vpu_top` is not: its sign-off run ends `SIGNOFF OPEN vpu_top (not signed off): 28 passed; open: slack, electrical`, and the top
-misses two of the project's own targets (insertion delay and trunk wire
-below M6) besides flat setup and hold.
+and signed off again at `b220b41` and at `520961b`; the top's from try 17
+of run m3-top-route-17, built and repaired at commits `ad66f1c` and
+`7cf21f0` and signed off (with `--record`) at `520961b`. The own checks
+ran on the same files. `vpu_lane` is signed off. `vpu_top` is not: its
+sign-off run ends `SIGNOFF OPEN vpu_top (not signed off): 28 passed; open: slack, electrical`, and the top misses three of the
+project's own targets (insertion delay, skew across the hierarchy and
+trunk wire below M6) besides flat setup and hold.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | clock at SS, lane | 1.25 ns, setup met | +16.0 ps at sign-off, 5% OCV, 40 ps uncertainty | m3-lane-route |
 | hold, lane | met at SS and FF | +7.4 ps at sign-off; flat run +7.4 ps at FF | m3-lane-route |
-| clock at SS, top | 1.25 ns, setup met | -52.3 ps at sign-off before the post-route repair (`st_ready` into column 3's head registers, 211 endpoints); the repair's setup pass reached -3.0 ps at WC | m3-top-route-16 |
-| hold, top | met at SS and FF | -7.3 ps SS, -37.9 ps FF at sign-off, the same in shift (446 endpoints at FF); the repair's hold pass met hold at BC, its route unfinished | m3-top-route-16 |
+| clock at SS, top | 1.25 ns, setup met | -28.2 ps at sign-off after the post-route repair (`ld_valid` into the sequencer behind a hold buffer of the repair, 103 endpoints); -52.3 ps before it | m3-top-route-17 |
+| hold, top | met at SS and FF | met at SS, -0.6 ps at TT, -23.8 ps at FF at sign-off, the same in shift (22 endpoints at FF, column 3's load stages into the scale file); -37.9 ps at FF before the repair | m3-top-route-17 |
 | FP8 MACs per lane cycle | at least 8 | 8.0 | bench `+test=workload` |
 | BF16 MACs per lane cycle | at least 4 | 4.0 | bench `+test=workload` |
 | accumulator read to write-back | at most 8 cycles | 7, lane assertion in every bench run | bench |
 | lane count N | 6 to 8, nearest 169,000 placed | 8 (8 x 16,322 + 29,788 = 160,364 at first placement) | m1-top-place |
-| SLVT share | at most 25% | 0% at both levels (LVT only) | m3-lane-route, m3-top-route-16 |
-| clk insertion delay | at most 595 ps | 658.8 ps at SS: over (trunk to lane pin 434.6 ps) | m3-top-route-16 |
-| cfg_clk insertion delay | at most 714 ps | 593.1 ps at SS | m3-top-route-16 |
-| skew across the hierarchy | at most 100 ps | 95.7 ps at SS, 85.2 ps at FF | m3-top-route-16 |
-| static IR drop | lane 1.0%, top 2.0% | lane passes; top 1.89% VDD, 1.62% VSS | m3-lane-route, m3-top-route-16 |
-| rule report | zero of each count | lane 0 of each; top 93 trunk segments below M6 (828.0 um), 0 on reserved tracks, 0 unpadded | m3-lane-route, m3-top-route-16 |
-| scan shift | every chain | lane 8 chains of 174 and 175; routed top 72 chains (828 and 829 in the top) | m3-lane-route, m3-top-route-16 |
-| four-state run of the top | no control output unknown after reset | pass | `scripts/xcheck.sh`, m3-top-route |
-| bank read schedule | every bank read as the specification times it | pass: 557,984 reads in 12 runs, 0 errors | `scripts/read_schedule.sh`, m3-top-route |
+| SLVT share | at most 25% | 0% at both levels (LVT only) | m3-lane-route, m3-top-route-17 |
+| clk insertion delay | at most 595 ps | 618.0 ps at SS: over (the scale file's gated branch; trunk to lane pin 378.9 ps) | m3-top-route-17 |
+| cfg_clk insertion delay | at most 714 ps | 546.8 ps at SS | m3-top-route-17 |
+| skew across the hierarchy | at most 100 ps | 105.8 ps at SS: over; 93.9 ps at FF | m3-top-route-17 |
+| static IR drop | lane 1.0%, top 2.0% | lane passes; top 1.89% VDD, 1.62% VSS | m3-lane-route, m3-top-route-17 |
+| rule report | zero of each count | lane 0 of each; top 74 trunk segments below M6 (709.0 um), 0 on reserved tracks, 0 unpadded | m3-lane-route, m3-top-route-17 |
+| scan shift | every chain | lane 8 chains of 174 and 175; routed top 72 chains (828 and 829 in the top) | m3-lane-route, m3-top-route-17 |
+| four-state run of the top | no control output unknown after reset | pass | `scripts/xcheck.sh`, m3-top-route-17 |
+| bank read schedule | every bank read as the specification times it | pass: 557,984 reads in 12 runs, 0 errors | `scripts/read_schedule.sh`, m3-top-route-17 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | m3-lane-route, m3-top-route |
 | mutants caught | 85% of 30, 70% of 20 in control logic | lane 96.7% and 95.0%; top 96.7% and 70.0% (survivors listed in the records) | m3-lane-route, m3-top-route |
 | gate-level simulation | every run from random and all-ones starts | 24 of 24 at each level, on both netlists | m3-lane-route, m3-top-route |
-| outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-lane-route, m3-top-route-16 |
-| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (30 checks); vpu_top: not signed off (see Status) | m3-lane-route, m3-top-route-16 |
+| outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-lane-route, m3-top-route-17 |
+| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (30 checks); vpu_top: not signed off (see Status) | m3-lane-route, m3-top-route-17 |
 
 ## Building
 
@@ -65,13 +66,13 @@ the sign-off checks `lock`, `design` and `bench` for both levels,
 `coverage` for both levels and `mutants` for the top; the lane through
 global placement; the flow gate, the floorplan and scan check and the rule
 report on the placed lane; `signoff run --early` on both levels; and the
-tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit 734f33b took 14 min 0 s (21 passed, 0 failed).
+tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit 520961b took 11 min 48 s (21 passed, 0 failed).
 
 | Command | Result |
 |---|---|
 | `make lane-place`, `make top-place` | each level through global placement (the top on the placed lane's views) |
-| `make results` | both levels to GDS on 8 threads: `lane-gds`, `lane-route-views`, `top-gds` |
-| `make top-eco` | the top's post-route repair, one corner a session, then its final report, GDS and timing at each corner and mode (`TOP_STAGE=eco` and `-D top_stage=eco` select its result); its runs stop on DRT-1231, see Status |
+| `make results` | both levels to GDS on 8 threads: `lane-gds`, `lane-route-views`, `top-gds`, `top-eco` |
+| `make top-eco` | the top's post-route repair, one corner a session, which routes the whole block again, then its final report, GDS and timing at each corner and mode; its result is the default (`TOP_STAGE=base` and `-D top_stage=base` select the flow's own) |
 | `make checks` | the project's own checks on the routed levels (logs in `build/checks`) |
 | `make signoff` | full sign-off runs of the lane, then the top |
 | `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDCs of both levels in `build/views`; LEF and Liberty are also kept under `views/` |
@@ -124,28 +125,32 @@ input.
 
 Open at the top, each a row in `signoff/pending` with its figure and cause:
 
-- Setup misses by 52.3 ps at SS from `st_ready` into column 3's head
-  registers, and hold by 7.3 ps at SS and 37.9 ps at FF, in func and
-  shift. The post-route repair (`make top-eco`) now reads the project's
-  SDC and agrees with sign-off; its setup pass reached -3.0 ps at WC and
-  its hold pass met hold at BC with 1,148 buffers, but its detailed route
-  stopped on DRT-1231 in its third pass, as in try 15, and once more after
-  taking up the failing flop's nets, so no repaired database stands.
-- Three pins are over the slew limit at SS (repair buffers of placement);
-  the repair's setup pass mends them.
-- Own targets: `clk` insertion 658.8 ps against 595 ps, and 93 trunk
-  segments below M6, where global routing puts the trunk against its
-  clock layer range. The flat run also finds -39.6 ps of hold in shift from
-  `scan_en`, which it leaves free, into the AXI4-Lite port.
+- Setup misses by 28.2 ps at SS from `ld_valid` into the sequencer, through
+  a hold buffer that the post-route repair's hold pass put on the port net
+  at BC, where its setup pass at WC could not see it. Hold misses by
+  0.6 ps at TT and 23.8 ps at FF (22 endpoints), column 3's load stages
+  into the scale file, in func and shift. The repair (`make top-eco`) now
+  routes: it took setup from -52.3 ps and FF hold from -37.9 ps, but its
+  full detailed route moved the clock wires after its hold pass had met
+  hold on placement estimates.
+- Eight pins are over the slew limit at SS, on nets that the repair's
+  route made longer than the estimate it mended them on.
+- Own targets: `clk` insertion 618.0 ps against 595 ps and skew across the
+  hierarchy 105.8 ps against 100 ps, both set by the scale file's gated
+  branch, whose clock arrives last; 74 trunk segments below M6, in the
+  tree builder's inner nets of the gated clusters. The spine trunk itself
+  now routes on M6 by its own guides.
 
 Closed at the top in this milestone: the clock checks of sign-off (port
 skew and clock slew), the deck's M6.AUX.3 markers, buffers at every port,
-the unread-input list, gate-level simulation, the `ld_valid` and AXI4-Lite
-setup misses, the flow's last timing report, which agrees with sign-off
+the unread-input list, gate-level simulation, the AXI4-Lite setup miss
+and the `ld_valid` miss of try 14 at its cause, the flow's last timing report, which agrees with sign-off
 within 3.7 ps one corner a session (run m3-top-route), and, with try 16,
 the static IR drop (one grid a lane row, with halos that let the M5 straps
 reach the spine's rows), the routing marker (south pins kept off the M7
-straps), the shift-mode hold of the AXI4-Lite inputs and the skew across
-the hierarchy (run m3-top-route-16).
+straps) and the shift-mode hold of the AXI4-Lite inputs (run
+m3-top-route-16), and, with try 17, a post-route repair that routes to
+zero violations, the `st_ready` setup paths and the SS hold, and the spine
+trunk on M6 (run m3-top-route-17).
 
 Release 1.0 is not made, since `vpu_top` is not signed off.
