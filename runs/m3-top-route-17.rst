@@ -149,7 +149,10 @@ Next
 - The hold pass should see setup at WC: a hold buffer on a port net with
   little setup room cost 77.8 ps. Holding the repair's hold buffers off
   the ``ld_valid`` and ``st_ready`` nets, or a second setup pass at WC
-  that may only resize, are the candidates.
+  that may only resize, are the candidates. A timing session on the
+  sign-off database and parasitics gave ``ld_valid`` +33.5 ps of hold at
+  FF, 29.5 ps of it from ``hold11847`` (53.3 ps at SS, where setup misses
+  by 28.2 ps), so a smaller cell there would meet both.
 - The full route should keep the clock wires, so that the clock arrivals
   that the hold pass saw stand. Taking up only the signal wires of
   non-clock nets is the candidate.
