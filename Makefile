@@ -403,6 +403,47 @@ $(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.gds flow/vpu_top/route_eco.tcl flow/
 	    RUN_LOG_NAME_STEM=6_corner_$${corner}_$$mode RUN_SCRIPT=$(CURDIR)/flow/common/corner_report.tcl run || exit 1; \
 	done; done
 
+# second post-route repair of the top, with every unchanged wire held
+# The edits (sizing of hold buffers on setup misses, slew, hold) are made in
+# one session with WC and BC; the changed nets are then routed by
+# themselves, with every other routed net held as special wiring, and
+# spliced back into the repair's DEF. The final report, the GDS and the
+# corner reports follow as after the first repair.
+TOP_ECO2 = $(TOP_HOME)/results/asap7/vpu_top/eco2
+top_eco2_orfs = $(top_route_orfs) FLOW_VARIANT=eco2 \
+	TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(VPU_INPUTS)/vpu_lane_TC.lib'
+HELD_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
+top_eco2_run = $(top_eco2_orfs) RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/vpu_top/$(2) run
+
+.PHONY: top-eco2
+
+top-eco2: $(TOP_ECO2)/6_final.gds
+
+$(TOP_ECO2)/6_final.gds: $(TOP_ECO)/6_final.gds flow/vpu_top/held_eco.tcl flow/vpu_top/held_route.tcl \
+		flow/vpu_top/held_apply.tcl flow/scripts/held_def.py flow/common/corner_report.tcl \
+		flow/sdc/vpu_top.func.sdc
+	@mkdir -p $(TOP_ECO2)
+	cp $(TOP_ECO)/6_final.odb $(TOP_ECO2)/6_2_eco_in.odb
+	cp $(TOP_ECO)/6_final.spef $(TOP_ECO2)/6_2_eco_in.spef
+	cp flow/sdc/vpu_top.func.sdc $(TOP_ECO2)/6_2_eco_project.sdc
+	$(call top_eco2_run,6_2_eco_edit,held_eco.tcl) CORNERS='WC BC'
+	$(PYTHON) flow/scripts/held_def.py hold $(foreach lef,$(HELD_LEFS),--lef $(lef)) \
+	  $(TOP_ECO2)/6_2_eco_edit.def $(TOP_ECO2)/6_2_eco_nets.txt $(TOP_ECO2)/6_2_eco_cells.txt \
+	  $(TOP_ECO2)/6_2_eco_held.def $(TOP_ECO2)/6_2_eco_route.txt
+	$(call top_eco2_run,6_2_eco_route,held_route.tcl)
+	$(PYTHON) flow/scripts/held_def.py splice $(TOP_ECO2)/6_2_eco_edit.def $(TOP_ECO2)/6_2_eco_routed.def \
+	  $(TOP_ECO2)/6_2_eco_route.txt $(TOP_ECO2)/6_2_eco_spliced.def
+	$(call top_eco2_run,6_2_eco_apply,held_apply.tcl)
+	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc
+	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_final.sdc
+	$(top_eco2_orfs) do-6_report
+	$(top_eco2_orfs) do-gds
+	for corner in $(TOP_CORNERS); do for mode in func shift; do \
+	  $(top_eco2_orfs) CORNERS=$$corner VPU_MODE=$$mode VPU_SDC_DIR=$(CURDIR)/flow/sdc \
+	    RUN_LOG_NAME_STEM=6_corner_$${corner}_$$mode RUN_SCRIPT=$(CURDIR)/flow/common/corner_report.tcl run || exit 1; \
+	done; done
+
 # views for chip integration, from each level's final database
 # LANE_HOME and TOP_HOME may name read-only folders: the sessions log
 # into build/views.

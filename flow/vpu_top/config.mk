@@ -68,6 +68,13 @@ export HOLD_SLACK_MARGIN = 10
 # move slack by up to 7 ps
 export VPU_ECO_SETUP_MARGIN = 15
 
+# second post-route repair (held_eco.tcl): its changed nets are routed
+# alone among held wires, so hold needs room only for the difference of
+# the estimate and the routed wire of short nets, and of the flow's
+# extraction and sign-off's
+export VPU_ECO2_HOLD_MARGIN = 6
+export VPU_ECO2_SETUP_MARGIN = 8
+
 # global route
 # Five rounds of rip-up a pass rather than thirty, and the route is kept if
 # it ends congested, for the detailed router to clear. Try 11 ended with no

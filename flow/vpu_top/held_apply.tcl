@@ -1,0 +1,49 @@
+# Second post-route repair of the top: the repaired database.
+# The repair's DEF with the changed nets' routing spliced in
+# (held_def.py splice) is read into a new database: every other net keeps
+# its DEF statement word for word, so its wires are those of the first
+# repair. The cells' and the lane's LEF are the flow's.
+foreach lef [concat [list $::env(TECH_LEF)] $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/6_2_eco_spliced.def
+
+# The supply connections are the grid's rules, which a DEF does not carry:
+# its add_global_connection lines are read from the grid's script.
+set in [open $::env(PDN_TCL)]
+set rules [regexp -all -inline -line {^add_global_connection .*$} [read $in]]
+close $in
+if {[llength $rules] < 2} {
+  utl::error FLW 975 "no supply connection rules in $::env(PDN_TCL)"
+}
+foreach rule $rules {
+  eval $rule
+}
+set block [ord::get_db_block]
+set edit [odb::dbDatabase_create]
+odb::read_db $edit $::env(RESULTS_DIR)/6_2_eco_edit.odb
+set reference [[$edit getChip] getBlock]
+foreach {what count} [list instances [llength [$block getInsts]] nets [llength [$block getNets]]] {
+  set expected [llength [$reference [expr {$what eq "instances" ? "getInsts" : "getNets"}]]]
+  if {$count != $expected} {
+    utl::error FLW 972 "the spliced DEF has $count $what, the repair's database $expected"
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  utl::error FLW 973 "$unrouted nets with more than one pin have no wires"
+}
+
+foreach step [list [list filler_placement $::env(FILL_CELLS)] global_connect check_placement] {
+  if {[catch {{*}$step} message]} {
+    utl::warn FLW 974 "[lindex $step 0]: $message\n$::errorInfo"
+    error $message
+  }
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

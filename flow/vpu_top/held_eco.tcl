@@ -1,0 +1,266 @@
+# Second post-route repair of the top: the edits.
+#
+# The first repair (route_eco.tcl) routes every signal net again after its
+# hold pass, and that route moved the clock wires: on try 17 it left 22 hold
+# misses at FF (worst -23.8 ps, column 3's load stages into the scale file)
+# that its hold pass, on estimates, had met. This round holds every wire
+# that it does not change: this script makes the edits and takes up the
+# wires of the changed nets only, held_def.py turns every other routed net
+# into fixed special wiring, held_route.tcl routes the changed nets among
+# them, and held_apply.tcl writes their wires into this database.
+#
+# One session loads WC and BC, so that a hold buffer is sized against the
+# setup at WC and the hold at BC at once. The first repair's hold pass, with
+# BC alone, put a HB4xp67 on ld_valid for 10 ps of margin and never saw the
+# setup miss at SS that it made (-28.2 ps on try 17).
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_2_eco_in.odb
+source $::env(VPU_INPUTS)/setup.tcl
+source $::env(FASTROUTE_TCL)
+source $::env(LAYER_PARASITICS_FILE)
+
+# parasitics: a placement estimate under the flow's SPEF of the routed
+# block, as in the first repair (EST-0027 without the estimate)
+remove_fillers
+estimate_parasitics -placement
+proc vpu_read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_2_eco_in.spef
+  }
+}
+vpu_read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/6_2_eco_project.sdc
+set_propagated_clock [all_clocks]
+vpu_read_parasitics
+
+# With WC and BC in one session, cfg_clk takes WC latency up to its gate at
+# BC too (see the tree stage in eco.tcl), so its hold at BC reads up to
+# 155 ps worse than with BC alone. Hold into cfg_clk is not repaired here:
+# the sign-off of try 17's repair reads it met at every corner (worst
+# +9.1 ps at FF). Paths from cfg_clk read better than they are at BC and
+# are left as they are, for the same reason.
+set_false_path -hold -to [get_clocks cfg_clk]
+
+set block [ord::get_db_block]
+proc vpu_state {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  utl::info FLW 960 [format "%s: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses" \
+    $label [expr {$setup * 1e12}] [expr {$hold * 1e12}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+vpu_state "before"
+
+# state before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set wired [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
+  }
+}
+
+# The guides of the last global route are dropped, as in the first repair:
+# with them in the database, the resizer's first resize stopped in the
+# global router's callback (signal 11 in GlobalRouter::addDirtyNet). The
+# changed nets get new guides in held_route.tcl.
+foreach net [$block getNets] {
+  $net clearGuides
+}
+# 1. Hold buffers on setup misses are sized down, each to the cell that
+# gives its worst path through the best setup while its hold stays above
+# the margin, or taken out where even the smallest cell is not needed.
+# slacks of paths are in the library unit, ps
+set hold_margin $::env(VPU_ECO2_HOLD_MARGIN)
+set ladder {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
+proc vpu_through {inst side} {
+  set path [lindex [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay $side] 0]
+  if {$path eq ""} {
+    return 1e6
+  }
+  return [get_property $path slack]
+}
+set sized 0
+set holds [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {[regexp {^(hold[0-9]+)/[^/]+$} $pin -> name]} {
+      dict set holds $name 1
+    }
+  }
+}
+foreach name [dict keys $holds] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  regexp {_ASAP7_75t_(\w+)$} $master -> vt
+  set best $master
+  set best_setup [vpu_through $inst max]
+  set start_setup $best_setup
+  set start_hold [vpu_through $inst min]
+  foreach cell $ladder {
+    set candidate ${cell}_ASAP7_75t_$vt
+    if {[[ord::get_db] findMaster $candidate] eq "NULL" || $candidate eq $master} {
+      continue
+    }
+    replace_cell [$inst getName] $candidate
+    set setup [vpu_through $inst max]
+    set hold [vpu_through $inst min]
+    if {$hold >= $hold_margin && $setup > $best_setup} {
+      set best $candidate
+      set best_setup $setup
+    }
+  }
+  replace_cell [$inst getName] $best
+  utl::info FLW 961 [format "%s on a setup miss: %s -> %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+    $name $master $best $start_setup $best_setup $start_hold [vpu_through $inst min]]
+  if {$best ne $master} {
+    incr sized
+  }
+}
+utl::info FLW 962 "$sized of [dict size $holds] hold buffers on setup misses sized down"
+# replace_cell leaves the estimator out of step (EST-0104 in repair_design):
+# the estimate and the SPEF are read again
+estimate_parasitics -placement
+vpu_read_parasitics
+vpu_state "after sizing hold buffers"
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+
+# 2. slew and capacitance, at the flow's margins
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+vpu_state "after repair_design"
+
+# The setup repair works through the global router's incremental mode,
+# which needs a global route: without one, its first resize stopped in the
+# router's callback (signal 11 in GlobalRouter::addDirtyNet). The route is
+# made after repair_design, which builds its buffer trees from the global
+# routes once they exist and failed on a net of 50 pins with them
+# (RSZ-0074). held_route.tcl routes every changed net again.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# 3. setup: what is left after the sizing (st_ready into column 3's head
+# data on try 17, -16.5 ps at SS), with a small margin for the same reason
+# as the hold margin below. Buffers are not removed, since a removed
+# buffer's merged net would keep a wire to pins that it no longer has.
+repair_timing -setup -setup_margin $::env(VPU_ECO2_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+vpu_state "after setup repair"
+
+# 4. hold, with a small margin: every changed net is routed by itself
+# among held wires, so its delay is known to within the difference of the
+# estimate and the routed wire of a few short nets
+repair_timing -hold -hold_margin $::env(VPU_ECO2_HOLD_MARGIN) -verbose
+# New hold buffers on input port nets go to their port buffers, as in the
+# flow (vpu_port_hold_buffers); the ones that the earlier stages placed and
+# routed stay where they are.
+vpu_port_hold_buffers
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location status
+    if {[$inst getLocation] ne $location} {
+      $inst setLocation {*}$location
+      $inst setPlacementStatus $status
+      incr restored
+    }
+  }
+}
+utl::info FLW 966 "$restored placed hold buffers left where they were"
+vpu_state "after hold repair"
+
+# Legalise the new and resized cells only: every other cell is LOCKED
+# around detailed_placement and gets its status back after it.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location status
+    if {[[$inst getMaster] getName] eq $master && $status in {PLACED LOCKED}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  }
+}
+check_placement -verbose
+
+set changed {}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend changed $inst
+  } elseif {[$inst getLocation] ne $location} {
+    lappend changed $inst
+    incr moved
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+# A removed buffer leaves its merged net with a wire to pins that it no
+# longer has, and nothing here should remove one.
+if {$removed > 0} {
+  utl::error FLW 965 "$removed cells removed by the repair"
+}
+
+# nets to route: those that lost their wires, and every net on a changed cell
+set reroute [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[dict exists $wired [$net getName]] && [$net getWire] eq "NULL"} {
+    dict set reroute [$net getName] 1
+  }
+}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+}
+utl::info FLW 963 "[llength $changed] cells new, resized or moved ($moved moved), $removed removed, [dict size $reroute] nets to route"
+if {[dict size $reroute] == 0} {
+  utl::error FLW 964 "the repair changed nothing"
+}
+
+set out [open $::env(RESULTS_DIR)/6_2_eco_nets.txt w]
+foreach name [lsort [dict keys $reroute]] {
+  puts $out $name
+}
+close $out
+set out [open $::env(RESULTS_DIR)/6_2_eco_cells.txt w]
+foreach inst $changed {
+  puts $out [$inst getName]
+}
+close $out
+write_db $::env(RESULTS_DIR)/6_2_eco_edit.odb
+write_def $::env(RESULTS_DIR)/6_2_eco_edit.def
