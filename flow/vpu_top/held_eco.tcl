@@ -80,7 +80,7 @@ foreach net [$block getNets] {
 set hold_margin $::env(VPU_ECO2_HOLD_MARGIN)
 set ladder {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
 proc vpu_through {inst side} {
-  set path [lindex [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay $side] 0]
+  set path [lindex [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay $side -sort_by_slack] 0]
   if {$path eq ""} {
     return 1e6
   }
@@ -125,6 +125,77 @@ foreach name [dict keys $holds] {
   }
 }
 utl::info FLW 962 "$sized of [dict size $holds] hold buffers on setup misses sized down"
+
+# 2. Setup misses that are left (st_ready into column 3's head data on try
+# 17, -16.5 ps at SS) are mended by sizing up cells on the worst path, one
+# cell a round, each time the cell and size that give the path through it
+# the best setup while the hold through it stays above the margin. This is
+# done here with replace_cell rather than by repair_timing: after the SPEF
+# is read, the resizer's setup repair works through the global router's
+# incremental mode, which stopped on its first resize without a global
+# route (signal 11 in GlobalRouter::addDirtyNet), and with one it took its
+# parasitics from the global routes (a setup repair read +16.6 ps that the
+# routed result did not have).
+set setup_margin $::env(VPU_ECO2_SETUP_MARGIN)
+proc vpu_sizes {master} {
+  # the same function at every other drive strength, in the same Vt
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9]+[a-z]*)_ASAP7_75t_([A-Z]+)$} $master -> base drive vt]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    if {$name ne $master && [regexp "^${base}x\[0-9\]+\[a-z\]*_ASAP7_75t_$vt\$" $name] &&
+        [[ord::get_db] findMaster $name] ne "NULL"} {
+      lappend sizes $name
+    }
+  }
+  return [lsort -unique $sizes]
+}
+set upsized 0
+for {set round 0} {$round < 20} {incr round} {
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  set worst [get_property $path slack]
+  if {$worst >= $setup_margin} {
+    break
+  }
+  set best {}
+  set best_slack $worst
+  # the cells are listed first: a path object is stale once a cell changes
+  set names {}
+  foreach point [get_property $path points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {[regexp {^(.*)/[^/]+$} $pin -> name] && ![regexp {^hold[0-9]+$} $name] && $name ni $names} {
+      lappend names $name
+    }
+  }
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    foreach candidate [vpu_sizes $master] {
+      replace_cell $name $candidate
+      set setup [vpu_through $inst max]
+      set global [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
+      if {[vpu_through $inst min] >= $hold_margin && $setup > $best_slack && $global >= $worst} {
+        set best [list $name $candidate $master]
+        set best_slack $setup
+      }
+    }
+    replace_cell $name $master
+  }
+  if {$best eq {}} {
+    utl::warn FLW 967 [format "no size on the worst path mends its setup (%.1f ps)" $worst]
+    break
+  }
+  lassign $best name candidate master
+  replace_cell $name $candidate
+  incr upsized
+  utl::info FLW 968 [format "setup %.1f ps: %s %s -> %s, %.1f ps through it" $worst $name $master $candidate $best_slack]
+}
+utl::info FLW 969 "$upsized cells sized for setup"
 # replace_cell leaves the estimator out of step (EST-0104 in repair_design):
 # the estimate and the SPEF are read again
 estimate_parasitics -placement
@@ -132,24 +203,9 @@ vpu_read_parasitics
 vpu_state "after sizing hold buffers"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 
-# 2. slew and capacitance, at the flow's margins
+# 3. slew and capacitance, at the flow's margins
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 vpu_state "after repair_design"
-
-# The setup repair works through the global router's incremental mode,
-# which needs a global route: without one, its first resize stopped in the
-# router's callback (signal 11 in GlobalRouter::addDirtyNet). The route is
-# made after repair_design, which builds its buffer trees from the global
-# routes once they exist and failed on a net of 50 pins with them
-# (RSZ-0074). held_route.tcl routes every changed net again.
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-
-# 3. setup: what is left after the sizing (st_ready into column 3's head
-# data on try 17, -16.5 ps at SS), with a small margin for the same reason
-# as the hold margin below. Buffers are not removed, since a removed
-# buffer's merged net would keep a wire to pins that it no longer has.
-repair_timing -setup -setup_margin $::env(VPU_ECO2_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
-vpu_state "after setup repair"
 
 # 4. hold, with a small margin: every changed net is routed by itself
 # among held wires, so its delay is known to within the difference of the
