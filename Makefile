@@ -409,7 +409,9 @@ $(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.gds flow/vpu_top/route_eco.tcl flow/
 # one session with WC and BC; the changed nets are then routed by
 # themselves, with every other routed net held as special wiring, and
 # spliced back into the repair's DEF. The final report, the GDS and the
-# corner reports follow as after the first repair.
+# corner reports follow as after the first repair. The route is checked
+# whole, and held nets in a marker with a routed net are routed again, up
+# to five rounds.
 TOP_ECO2 = $(TOP_HOME)/results/asap7/vpu_top/eco2
 top_eco2_orfs = $(top_route_orfs) FLOW_VARIANT=eco2 \
 	TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(VPU_INPUTS)/vpu_lane_TC.lib'
@@ -429,13 +431,22 @@ $(TOP_ECO2)/6_final.gds: $(TOP_ECO)/6_final.gds flow/vpu_top/held_eco.tcl flow/v
 	cp $(TOP_ECO)/6_final.spef $(TOP_ECO2)/6_2_eco_in.spef
 	cp flow/sdc/vpu_top.func.sdc $(TOP_ECO2)/6_2_eco_project.sdc
 	$(call top_eco2_run,6_2_eco_edit,held_eco.tcl) CORNERS='WC BC'
-	$(PYTHON) flow/scripts/held_def.py hold $(foreach lef,$(HELD_LEFS),--lef $(lef)) \
-	  $(TOP_ECO2)/6_2_eco_edit.def $(TOP_ECO2)/6_2_eco_nets.txt $(TOP_ECO2)/6_2_eco_cells.txt \
-	  $(TOP_ECO2)/6_2_eco_held.def $(TOP_ECO2)/6_2_eco_route.txt
-	$(call top_eco2_run,6_2_eco_route,held_route.tcl)
-	$(PYTHON) flow/scripts/held_def.py splice $(TOP_ECO2)/6_2_eco_edit.def $(TOP_ECO2)/6_2_eco_routed.def \
-	  $(TOP_ECO2)/6_2_eco_route.txt $(TOP_ECO2)/6_2_eco_spliced.def
-	$(call top_eco2_run,6_2_eco_apply,held_apply.tcl)
+	: > $(TOP_ECO2)/6_2_eco_release.txt
+	for round in 1 2 3 4 5; do \
+	  $(PYTHON) flow/scripts/held_def.py hold $(foreach lef,$(HELD_LEFS),--lef $(lef)) \
+	    --release $(TOP_ECO2)/6_2_eco_release.txt \
+	    $(TOP_ECO2)/6_2_eco_edit.def $(TOP_ECO2)/6_2_eco_nets.txt $(TOP_ECO2)/6_2_eco_cells.txt \
+	    $(TOP_ECO2)/6_2_eco_held.def $(TOP_ECO2)/6_2_eco_route.txt || exit 1; \
+	  $(call top_eco2_run,6_2_eco_route_$$round,held_route.tcl) || exit 1; \
+	  $(PYTHON) flow/scripts/held_def.py splice $(TOP_ECO2)/6_2_eco_edit.def $(TOP_ECO2)/6_2_eco_routed.def \
+	    $(TOP_ECO2)/6_2_eco_route.txt $(TOP_ECO2)/6_2_eco_spliced.def || exit 1; \
+	  $(call top_eco2_run,6_2_eco_apply_$$round,held_apply.tcl) || exit 1; \
+	  $(PYTHON) flow/scripts/held_def.py release $(TOP_ECO2)/6_2_eco_route.txt $(TOP_ECO2)/6_2_eco_check.rpt \
+	    $(TOP_ECO2)/6_2_eco_release.txt; status=$$?; \
+	  [ $$status -eq 0 ] && break; \
+	  [ $$status -eq 3 ] || exit 1; \
+	  [ $$round -lt 5 ] || { echo "top-eco2: routed nets still break rules against held ones after 5 rounds"; exit 1; }; \
+	done
 	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc
 	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_final.sdc
 	$(top_eco2_orfs) do-6_report

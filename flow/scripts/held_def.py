@@ -16,6 +16,15 @@ held_def.py splice EDIT_DEF ROUTED_DEF ROUTE OUT_DEF
     the output of the route of the held DEF. Every other net keeps its own
     statement from EDIT_DEF, word for word.
 
+held_def.py release ROUTE CHECK RELEASE
+    The router's own check of the spliced block (held_apply.tcl) does not
+    spare the held wires: a routed net can break a rule against a held one
+    that the route, which takes held wires as special, did not weigh
+    (corner spacing on M2 and M3 on the first try). The held nets of each
+    such marker are added to RELEASE, for `hold --release` to route again;
+    exit status 3 when nets were added, 0 when no marker has a routed net
+    and a held one.
+
 Net and cell names are read as the database writes them in a DEF.
 Regular wiring is read as DEF 5.8 gives it: a path's width is the layer's
 default width, or the width of the net's non-default rule, and each end is
@@ -330,7 +339,7 @@ def over_cells(shapes, boxes, vias):
     return False
 
 
-def hold(lefs, edit_def, nets_file, cells_file, out_def, route_file):
+def hold(lefs, edit_def, nets_file, cells_file, out_def, route_file, release_file=None):
     widths, tech_vias, sizes = tech_layers(lefs)
     with open(edit_def) as handle:
         text = handle.read()
@@ -343,6 +352,8 @@ def hold(lefs, edit_def, nets_file, cells_file, out_def, route_file):
     ndr = rules(text, found)
     changed = set(read_names(nets_file))
     boxes = cell_boxes(text, set(read_names(cells_file)), sizes, dbu)
+    # the router's reports name nets without the DEF's escapes
+    release = {name.replace("\\", "") for name in read_names(release_file)} if release_file else set()
 
     n_start, n_body, n_end, n_after, n_count = found["NETS"]
     s_start, s_body, s_end, s_after, s_count = found["SPECIALNETS"]
@@ -368,7 +379,7 @@ def hold(lefs, edit_def, nets_file, cells_file, out_def, route_file):
             continue
         shapes = Shapes(widths, vias, dbu)
         shapes.read(routing, ndr.get(rule) if rule else None)
-        if over_cells(shapes, boxes, vias):
+        if name.replace("\\", "") in release or over_cells(shapes, boxes, vias):
             # routed again: the statement without its routing
             released.append(name)
             kept.append(statement[:statement.index("+ ROUTED")].rstrip() + " ;\n")
@@ -435,18 +446,57 @@ def splice(edit_def, routed_def, nets_file, out_def):
     print(f"held_def: routing of {replaced} nets spliced into {out_def}")
 
 
+def release_nets(route_file, report_file, release_file):
+    """Add to RELEASE the held nets that the router's check of the whole
+    spliced block finds in a marker with a routed net. Exit status 3 when
+    it added any, 0 when none is left."""
+    routed = {name.replace("\\", "") for name in read_names(route_file)}
+    try:
+        held = set(read_names(release_file))
+    except (OSError, SystemExit):
+        held = set()
+    with open(report_file) as handle:
+        text = handle.read()
+    markers = text.split("violation type: ")[1:]
+    if not text.strip():
+        markers = []
+    added = set()
+    with_routed = 0
+    alone = 0
+    for marker in markers:
+        nets = set(re.findall(r"net:(\S+)", marker))
+        if not nets & routed:
+            continue
+        with_routed += 1
+        others = nets - routed
+        if not others:
+            alone += 1
+        added |= others - held
+    with open(release_file, "w") as handle:
+        handle.write("".join(f"{name}\n" for name in sorted(held | added)))
+    print(f"held_def: {len(markers)} markers, {with_routed} with a routed net, {alone} of them with no "
+          f"held net; {len(added)} held nets added to the route, {len(held | added)} in all")
+    return 3 if added else 0
+
+
 def main(argv):
     if len(argv) >= 2 and argv[0] == "hold":
         lefs = []
+        release = None
         rest = argv[1:]
-        while len(rest) >= 2 and rest[0] == "--lef":
-            lefs.append(rest[1])
+        while len(rest) >= 2 and rest[0] in ("--lef", "--release"):
+            if rest[0] == "--lef":
+                lefs.append(rest[1])
+            else:
+                release = rest[1]
             rest = rest[2:]
         if len(rest) != 5 or not lefs:
             fail(__doc__)
-        hold(lefs, *rest)
+        hold(lefs, *rest, release_file=release)
     elif len(argv) == 5 and argv[0] == "splice":
         splice(*argv[1:])
+    elif len(argv) == 4 and argv[0] == "release":
+        sys.exit(release_nets(*argv[1:]))
     else:
         fail(__doc__)
 

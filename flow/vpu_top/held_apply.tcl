@@ -40,6 +40,13 @@ if {$unrouted > 0} {
   utl::error FLW 973 "$unrouted nets with more than one pin have no wires"
 }
 
+# The router's own rule check of the whole block, with every net regular
+# again: held_def.py release reads it for markers between a routed net and
+# a held one, which the route did not weigh. It is the flow's loop, not a
+# sign-off check; sign-off judges the result on its own.
+drt::check_drc -output_file $::env(RESULTS_DIR)/6_2_eco_check.rpt -marker_name held_eco
+utl::info FLW 976 "[[$block findMarkerCategory held_eco] getMarkerCount] markers in the whole block"
+
 foreach step [list [list filler_placement $::env(FILL_CELLS)] global_connect check_placement] {
   if {[catch {{*}$step} message]} {
     utl::warn FLW 974 "[lindex $step 0]: $message\n$::errorInfo"
