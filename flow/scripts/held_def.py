@@ -463,6 +463,7 @@ def release_nets(route_file, report_file, release_file):
     added = set()
     with_routed = 0
     alone = 0
+    between = 0
     for marker in markers:
         nets = set(re.findall(r"net:(\S+)", marker))
         if not nets & routed:
@@ -470,13 +471,25 @@ def release_nets(route_file, report_file, release_file):
         with_routed += 1
         others = nets - routed
         if not others:
-            alone += 1
+            # a marker of one routed net against no other net (an obstruction
+            # or its own shapes) is left to sign-off; one between routed nets
+            # is the route's own fault, which no held net can mend
+            if len(nets) > 1:
+                between += 1
+            else:
+                alone += 1
         added |= others - held
     with open(release_file, "w") as handle:
         handle.write("".join(f"{name}\n" for name in sorted(held | added)))
-    print(f"held_def: {len(markers)} markers, {with_routed} with a routed net, {alone} of them with no "
-          f"held net; {len(added)} held nets added to the route, {len(held | added)} in all")
-    return 3 if added else 0
+    print(f"held_def: {len(markers)} markers, {with_routed} with a routed net ({between} between routed "
+          f"nets only, {alone} of one routed net alone); {len(added)} held nets added to the route, "
+          f"{len(held | added)} in all")
+    if added:
+        return 3
+    if between:
+        print("held_def: markers between routed nets are left, see the check")
+        return 1
+    return 0
 
 
 def main(argv):

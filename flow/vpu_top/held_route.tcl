@@ -27,12 +27,15 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
 }
 detailed_route {*}$arguments
 
-# The router writes its report only when violations are left.
+# The router writes its report only when violations are left. They are
+# not final: the whole block is checked after the splice (held_apply.tcl),
+# and a held net in a marker with a routed net is routed in the next round
+# (held_def.py release), which fails on a marker between routed nets alone.
 if {[file exists $drc] && [file size $drc] > 0} {
   set in [open $drc]
   set violations [regexp -all -line {^violation type} [read $in]]
   close $in
-  utl::error FLW 971 "$violations routing violations left among the held wires, see $drc"
+  utl::warn FLW 971 "$violations routing violations left among the held wires, see $drc"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_2_eco_antennas.log
 write_def $::env(RESULTS_DIR)/6_2_eco_routed.def
