@@ -31,6 +31,7 @@ default width, or the width of the net's non-default rule, and each end is
 extended by half the width unless the point gives its own extension. A
 word that this reader does not know stops it with an error.
 """
+import os
 import re
 import sys
 
@@ -353,7 +354,9 @@ def hold(lefs, edit_def, nets_file, cells_file, out_def, route_file, release_fil
     changed = set(read_names(nets_file))
     boxes = cell_boxes(text, set(read_names(cells_file)), sizes, dbu)
     # the router's reports name nets without the DEF's escapes
-    release = {name.replace("\\", "") for name in read_names(release_file)} if release_file else set()
+    release = set()
+    if release_file and os.path.getsize(release_file) > 0:
+        release = {name.replace("\\", "") for name in read_names(release_file)}
 
     n_start, n_body, n_end, n_after, n_count = found["NETS"]
     s_start, s_body, s_end, s_after, s_count = found["SPECIALNETS"]
