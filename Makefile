@@ -240,12 +240,11 @@ results:
 	$(MAKE) --no-print-directory lane-route-views
 	$(MAKE) --no-print-directory top-gds NUM_CORES=$(RESULT_CORES)
 	$(MAKE) --no-print-directory top-eco NUM_CORES=$(RESULT_CORES)
-	$(MAKE) --no-print-directory top-eco2 NUM_CORES=$(RESULT_CORES)
 
 # the project's own checks on the routed levels; each runs, and any failure
 # fails the target
 LANE_FINAL = $(LANE_ROUTE_RESULTS)/6_final
-TOP_STAGE ?= eco2
+TOP_STAGE ?= eco
 TOP_FINAL = $(TOP_HOME)/results/asap7/vpu_top/$(TOP_STAGE)/6_final
 OWN_CHECKS := rules_lane rules_top flat_lane flat_top vt_lane vt_top scan_lane scan_top xcheck read_schedule
 
@@ -405,6 +404,11 @@ $(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.gds flow/vpu_top/route_eco.tcl flow/
 	done; done
 
 # second post-route repair of the top, with every unchanged wire held
+# It is not part of `make results` and not the default database: on try 17
+# its route met setup and hold at sign-off but left corner-spacing markers
+# on M2 and M3 between routed nets and held wires, which the router does
+# not weigh against special wiring, and routing held nets in the markers
+# again did not converge (199, 206 markers in two rounds; run m3-top-eco2).
 # The edits (sizing of hold buffers on setup misses, slew, hold) are made in
 # one session with WC and BC; the changed nets are then routed by
 # themselves, with every other routed net held as special wiring, and

@@ -5,10 +5,9 @@ set -euo pipefail
 level=$1
 home=$(realpath "$2")
 out=$(realpath -m "$3")
-# the top's final database: eco2 after the second post-route repair, eco
-# after the first, or base
+# the top's final database: eco after the post-route repair, or base
 stage=base
-[ "$level" = vpu_top ] && stage=${VPU_TOP_STAGE:-eco2}
+[ "$level" = vpu_top ] && stage=${VPU_TOP_STAGE:-eco}
 results=$home/results/asap7/$level/$stage
 root=$(cd "$(dirname "$0")/../.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
