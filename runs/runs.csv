@@ -53,3 +53,6 @@ m3-top-route-17,vpu_top,5_1_grt,,,,0,,,,trunk guides on M6 for 5 nets (vpu_clock
 m3-top-route-17,vpu_top,5_2_route,,,,,0,,,seven passes: 10263 1028 547 11 4 4 0 in 77 min
 m3-top-route-17,vpu_top,6_0_eco,,,,0,0,,,commit 7cf21f0 script; setup pass at WC -45.8 to +6.2 ps on placement estimates and 14 slew buffers; hold pass at BC 1091 buffers and 2204 cells moved; full global route (no overflow) and detailed route 10183 1190 594 10 1 1 0 in 73 min
 m3-top-route-17,vpu_top,6_final,-28.2,-898,-23.8,0,0,5120,,sign-off --record at commit 520961b: SIGNOFF OPEN, 28 passed, open slack and electrical; slew 8 pins at SS; ir 1.89% VDD 1.62% VSS; drc pass; flat insertion 618.0 ps; flat skew 105.8 ps SS; 74 trunk segments below M6
+m3-top-eco2,vpu_top,6_2_eco,,,,,0,,,"scripts of commit 01fba6a; edits at WC and BC in one session: hold11847 HB4xp67 to BUFx2, place5253 BUFx5 to BUFx12f, _24999_ INVx1 to INVx4, 26 resized and 16 buffers for slew, 100 hold buffers; 578 nets routed among held wires: 2820 192 111 6 4 4 0 in 13 min"
+m3-top-eco2,vpu_top,6_final,0.13,,4.2,,199,5131,,"sign-off --record at commit 7e7b89f: SIGNOFF FAIL, routing and drc; 199 corner-spacing markers (39 M2, 160 M3), each between a routed net and a held wire; slack, electrical and clocks pass; not kept"
+m3-top-eco2,vpu_top,6_2_eco_rounds,,,,,,,,"commit e1ab58e: whole-block rule check and held partners routed again: round 1 193 markers with a routed net, round 2 206; stopped; top back to the first repair at 19e726b"

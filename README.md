@@ -73,6 +73,7 @@ tests that show each of the project's own checks failing on a bad input. A run o
 | `make lane-place`, `make top-place` | each level through global placement (the top on the placed lane's views) |
 | `make results` | both levels to GDS on 8 threads: `lane-gds`, `lane-route-views`, `top-gds`, `top-eco` |
 | `make top-eco` | the top's post-route repair, one corner a session, which routes the whole block again, then its final report, GDS and timing at each corner and mode; its result is the default (`TOP_STAGE=base` and `-D top_stage=base` select the flow's own) |
+| `make top-eco2` | a second post-route repair of the top that routes only the nets it changes, with every other wire held; not part of `make results` and not the default, since its route breaks corner spacing against held wires (run m3-top-eco2) |
 | `make checks` | the project's own checks on the routed levels (logs in `build/checks`) |
 | `make signoff` | full sign-off runs of the lane, then the top |
 | `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDCs of both levels in `build/views`; LEF and Liberty are also kept under `views/` |
@@ -152,5 +153,18 @@ straps) and the shift-mode hold of the AXI4-Lite inputs (run
 m3-top-route-16), and, with try 17, a post-route repair that routes to
 zero violations, the `st_ready` setup paths and the SS hold, and the spine
 trunk on M6 (run m3-top-route-17).
+
+A second post-route repair (`make top-eco2`, run m3-top-eco2) made the
+edits that the open timing items call for: the hold buffer on `ld_valid`
+sized down, two cells on `st_ready` sized up, 16 slew buffers and 100 hold
+buffers, in one session with both corners, and routed only the changed
+nets, with every other wire held as fixed wiring. On its database
+sign-off's `slack`, `electrical` and `clocks` passed (setup +0.13 ps at SS,
+hold +4.2 ps at FF), but `routing` and `drc` failed: 199 corner-spacing
+markers on M2 and M3, each between a routed net and a held wire, which
+the router does not weigh against fixed wiring. Routing the held nets of
+those markers again moved the markers to the next neighbours (193, then
+206), so that database is not kept, and the top stays on the first
+repair's.
 
 Release 1.0 is not made, since `vpu_top` is not signed off.
