@@ -23,7 +23,8 @@ only.
 The lane's figures come from run m3-lane-route, built at commit `bbaca3a`
 and signed off again at `b220b41` and at `520961b`; the top's from try 17
 of run m3-top-route-17, built and repaired at commits `ad66f1c` and
-`7cf21f0` and signed off (with `--record`) at `520961b`. The own checks
+`7cf21f0` and signed off (with `--record`) at `520961b` and again at
+`19e726b`, with the same figures. The own checks
 ran on the same files. `vpu_lane` is signed off. `vpu_top` is not: its
 sign-off run ends `SIGNOFF OPEN vpu_top (not signed off): 28 passed; open: slack, electrical`, and the top misses three of the
 project's own targets (insertion delay, skew across the hierarchy and
@@ -66,7 +67,7 @@ the sign-off checks `lock`, `design` and `bench` for both levels,
 `coverage` for both levels and `mutants` for the top; the lane through
 global placement; the flow gate, the floorplan and scan check and the rule
 report on the placed lane; `signoff run --early` on both levels; and the
-tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit 520961b took 11 min 48 s (21 passed, 0 failed).
+tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit 8f95aad took 14 min 20 s (22 passed, 0 failed).
 
 | Command | Result |
 |---|---|
