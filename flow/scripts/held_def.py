@@ -3,10 +3,9 @@
 
 held_def.py hold --lef LEF... EDIT_DEF NETS CELLS OUT_DEF ROUTE
     Every routed regular net of EDIT_DEF that NETS does not name becomes a
-    special net whose wires are rectangles and vias of the routed shapes,
-    each wire lengthened at its ends by END_MARGIN, so that the detailed
-    router routes only the regular nets and takes every other wire as
-    fixed. A routed net whose M1 or M2 shapes
+    special net whose wires are rectangles and vias of exactly the routed
+    shapes, so that the detailed router routes only the regular nets and
+    takes every other wire as fixed. A routed net whose M1 or M2 shapes
     reach over a cell of CELLS (new, resized or moved by the repair) is not
     held but routed again, since its wire may cover the new pins: the
     router found no way into such pins and left shorts. ROUTE lists every
@@ -35,16 +34,6 @@ word that this reader does not know stops it with an error.
 import os
 import re
 import sys
-
-
-# The router keeps a routed wire its minimum spacing from held wiring, but
-# does not weigh the line-end rules against it: the first route of try 17
-# left 199 corner-spacing markers, mostly wire ends on one track 8 nm
-# apart. Each held wire is therefore lengthened at both ends, in the held
-# DEF only, by what the end-to-end and corner rules ask beyond the minimum
-# spacing (M2 and M3: 31 - 18 nm; M4 and M5: 40 - 24 nm), in DEF units of
-# 1 nm.
-END_MARGIN = {"M2": 13, "M3": 13, "M4": 16, "M5": 16}
 
 
 def fail(message):
@@ -261,12 +250,6 @@ class Shapes:
     def special(self):
         lines = []
         for layer, x1, y1, x2, y2 in self.rects:
-            # lengthened at both ends, for the router only (see END_MARGIN)
-            extra = END_MARGIN.get(layer, 0)
-            if x2 - x1 > y2 - y1:
-                x1, x2 = x1 - extra, x2 + extra
-            elif y2 - y1 > x2 - x1:
-                y1, y2 = y1 - extra, y2 + extra
             lines.append(f"      + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
         for index, (layer, x, y, via) in enumerate(self.via_points):
             lead = "+ ROUTED" if index == 0 else "  NEW"

@@ -10,17 +10,15 @@ work=$root/build/ci_dev/held_def
 mkdir -p "$work"
 failures=0
 
-# 1. net a is held as its shapes: the M2 path from 100 to 900 at y 500,
-# width 18, extended by 9 at each end and lengthened by the 13 of M2's
-# line-end margin; the M1 path from the via up, with no extension at its
-# start and 9 at its end (M1 has no margin); the patch, lengthened too;
-# the via. Net c lies over u2 (1000 to 1216 by 0 to 270) on M2 and is
-# routed again.
+# 1. net a is held as exact shapes: the M2 path from 100 to 900 at y 500,
+# width 18, extended by 9 at each end; the M1 path from the via up, with
+# no extension at its start and 9 at its end; the patch; the via. Net c
+# lies over u2 (1000 to 1216 by 0 to 270) on M2 and is routed again.
 if $tool hold --lef "$here/tech.lef" "$here/edit.def" "$here/nets.txt" "$here/cells.txt" \
     "$work/held.def" "$work/route.txt" > "$work/hold.out" 2>&1 &&
-   grep -q "+ RECT M2 ( 78 491 ) ( 922 509 )" "$work/held.def" &&
+   grep -q "+ RECT M2 ( 91 491 ) ( 909 509 )" "$work/held.def" &&
    grep -q "+ RECT M1 ( 891 500 ) ( 909 709 )" "$work/held.def" &&
-   grep -q "+ RECT M2 ( 67 491 ) ( 113 509 )" "$work/held.def" &&
+   grep -q "+ RECT M2 ( 80 491 ) ( 100 509 )" "$work/held.def" &&
    grep -q "+ ROUTED M2 0 ( 900 500 ) VIA12" "$work/held.def" &&
    [ "$(cat "$work/route.txt")" = "$(printf 'b\nc')" ]; then
   echo "held_def holds net a as its shapes and routes b and c"
