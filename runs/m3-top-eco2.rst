@@ -120,6 +120,22 @@ left 206 (180 new partners); round 3 was stopped. Each round moves the
 markers to the next held neighbours, so the loop does not converge, and
 the routed database of a round cannot stand.
 
+Held wires lengthened
+---------------------
+
+A third try read the first route's markers as wire ends on one track
+(marker boxes 8 nm by 18 nm on M2) and lengthened every held wire at both
+ends in the held DEF, by what M2 to M5's end-to-end rules ask beyond the
+minimum spacing (13 nm on M2 and M3, 16 nm on M4 and M5), with commit
+``f4b0113``. Its first round routed worse: 3,244, 438, 245, 69, 48, 48,
+40, 40, 40 and 40 violations in ten passes, mostly line-end keep-out on M2
+against the lengthened wires, and the whole-block check then found 456
+markers with a routed net, 429 of them corner spacing (240 on M3, 189 on
+M2), against 193 without the lengthening. The reading was wrong: the
+markers are corners of the routed wires near held ones, not wire ends.
+The run was stopped in its second round and the change reverted
+(``c47866d``).
+
 Outcome
 -------
 

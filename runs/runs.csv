@@ -56,3 +56,4 @@ m3-top-route-17,vpu_top,6_final,-28.2,-898,-23.8,0,0,5120,,sign-off --record at 
 m3-top-eco2,vpu_top,6_2_eco,,,,,0,,,"scripts of commit 01fba6a; edits at WC and BC in one session: hold11847 HB4xp67 to BUFx2, place5253 BUFx5 to BUFx12f, _24999_ INVx1 to INVx4, 26 resized and 16 buffers for slew, 100 hold buffers; 578 nets routed among held wires: 2820 192 111 6 4 4 0 in 13 min"
 m3-top-eco2,vpu_top,6_final,0.13,,4.2,,199,5131,,"sign-off --record at commit 7e7b89f: SIGNOFF FAIL, routing and drc; 199 corner-spacing markers (39 M2, 160 M3), each between a routed net and a held wire; slack, electrical and clocks pass; not kept"
 m3-top-eco2,vpu_top,6_2_eco_rounds,,,,,,,,"commit e1ab58e: whole-block rule check and held partners routed again: round 1 193 markers with a routed net, round 2 206; stopped; top back to the first repair at 19e726b"
+m3-top-eco2,vpu_top,6_2_eco_lengthened,,,,,40,,,"commit f4b0113: held wires lengthened 13 nm (M2 M3) and 16 nm (M4 M5) at each end; route 3244 438 245 69 48 48 40 40 40 40; whole-block check 456 markers with a routed net (429 corner spacing); stopped and reverted at c47866d"
