@@ -165,7 +165,7 @@ hold +4.2 ps at FF), but `routing` and `drc` failed: 199 corner-spacing
 markers on M2 and M3, each between a routed net and a held wire, which
 the router does not weigh against fixed wiring. Routing the held nets of
 those markers again moved the markers to the next neighbours (193, then
-206), so that database is not kept, and the top stays on the first
-repair's.
+206), and lengthening the held wires at their ends made them more (456),
+so that database is not kept, and the top stays on the first repair's.
 
 Release 1.0 is not made, since `vpu_top` is not signed off.
