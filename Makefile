@@ -404,23 +404,25 @@ $(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.gds flow/vpu_top/route_eco.tcl flow/
 	done; done
 
 # second post-route repair of the top, with every unchanged wire held
-# It is not part of `make results` and not the default database: on try 17
-# its route met setup and hold at sign-off but left corner-spacing markers
-# on M2 and M3 between routed nets and held wires, which the router does
-# not weigh against special wiring, and routing held nets in the markers
-# again did not converge (199, 206 markers in two rounds; run m3-top-eco2).
-# The edits (sizing of hold buffers on setup misses, slew, hold) are made in
-# one session with WC and BC; the changed nets are then routed by
-# themselves, with every other routed net held as special wiring, and
-# spliced back into the repair's DEF. The final report, the GDS and the
-# corner reports follow as after the first repair. The route is checked
-# whole, and held nets in a marker with a routed net are routed again, up
-# to five rounds.
+# while the changed nets are routed
+# It is not part of `make results` and not the default database until its
+# sign-off passes. The edits (sizing of hold buffers on setup misses, slew,
+# hold) are made in one session with WC and BC; the changed nets are then
+# routed by themselves, with every other routed net held as special wiring,
+# and spliced back into the repair's DEF. The router weighs only minimum
+# spacing against special wiring, and on try 17 that left 199
+# corner-spacing markers on M2 and M3 (run m3-top-eco2), so the whole
+# block is then routed again as regular nets, each within the gcells and
+# layers of its spliced wiring. The final report, the GDS and the corner
+# reports follow as after the first repair. It runs at a thread count of
+# its own, since the route repeats exactly only at a fixed count.
 TOP_ECO2 = $(TOP_HOME)/results/asap7/vpu_top/eco2
-top_eco2_orfs = $(top_route_orfs) FLOW_VARIANT=eco2 \
+ECO2_CORES := 12
+top_eco2_orfs = $(top_route_orfs) FLOW_VARIANT=eco2 NUM_CORES=$(ECO2_CORES) \
 	TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(VPU_INPUTS)/vpu_lane_TC.lib'
 HELD_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
+held_def = $(PYTHON) flow/scripts/held_def.py
 top_eco2_run = $(top_eco2_orfs) RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/vpu_top/$(2) run
 
 .PHONY: top-eco2
@@ -428,29 +430,23 @@ top_eco2_run = $(top_eco2_orfs) RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow
 top-eco2: $(TOP_ECO2)/6_final.gds
 
 $(TOP_ECO2)/6_final.gds: $(TOP_ECO)/6_final.gds flow/vpu_top/held_eco.tcl flow/vpu_top/held_route.tcl \
-		flow/vpu_top/held_apply.tcl flow/scripts/held_def.py flow/common/corner_report.tcl \
-		flow/sdc/vpu_top.func.sdc
+		flow/vpu_top/held_reroute.tcl flow/vpu_top/held_apply.tcl flow/scripts/held_def.py \
+		flow/common/corner_report.tcl flow/sdc/vpu_top.func.sdc
 	@mkdir -p $(TOP_ECO2)
 	cp $(TOP_ECO)/6_final.odb $(TOP_ECO2)/6_2_eco_in.odb
 	cp $(TOP_ECO)/6_final.spef $(TOP_ECO2)/6_2_eco_in.spef
 	cp flow/sdc/vpu_top.func.sdc $(TOP_ECO2)/6_2_eco_project.sdc
 	$(call top_eco2_run,6_2_eco_edit,held_eco.tcl) CORNERS='WC BC'
-	: > $(TOP_ECO2)/6_2_eco_release.txt
-	for round in 1 2 3 4 5; do \
-	  $(PYTHON) flow/scripts/held_def.py hold $(foreach lef,$(HELD_LEFS),--lef $(lef)) \
-	    --release $(TOP_ECO2)/6_2_eco_release.txt \
-	    $(TOP_ECO2)/6_2_eco_edit.def $(TOP_ECO2)/6_2_eco_nets.txt $(TOP_ECO2)/6_2_eco_cells.txt \
-	    $(TOP_ECO2)/6_2_eco_held.def $(TOP_ECO2)/6_2_eco_route.txt || exit 1; \
-	  $(call top_eco2_run,6_2_eco_route_$$round,held_route.tcl) || exit 1; \
-	  $(PYTHON) flow/scripts/held_def.py splice $(TOP_ECO2)/6_2_eco_edit.def $(TOP_ECO2)/6_2_eco_routed.def \
-	    $(TOP_ECO2)/6_2_eco_route.txt $(TOP_ECO2)/6_2_eco_spliced.def || exit 1; \
-	  $(call top_eco2_run,6_2_eco_apply_$$round,held_apply.tcl) || exit 1; \
-	  $(PYTHON) flow/scripts/held_def.py release $(TOP_ECO2)/6_2_eco_route.txt $(TOP_ECO2)/6_2_eco_check.rpt \
-	    $(TOP_ECO2)/6_2_eco_release.txt; status=$$?; \
-	  [ $$status -eq 0 ] && break; \
-	  [ $$status -eq 3 ] || exit 1; \
-	  [ $$round -lt 5 ] || { echo "top-eco2: routed nets still break rules against held ones after 5 rounds"; exit 1; }; \
-	done
+	$(held_def) hold $(foreach lef,$(HELD_LEFS),--lef $(lef)) \
+	  $(TOP_ECO2)/6_2_eco_edit.def $(TOP_ECO2)/6_2_eco_nets.txt $(TOP_ECO2)/6_2_eco_cells.txt \
+	  $(TOP_ECO2)/6_2_eco_held.def $(TOP_ECO2)/6_2_eco_route.txt
+	$(call top_eco2_run,6_2_eco_route,held_route.tcl)
+	$(held_def) splice $(TOP_ECO2)/6_2_eco_edit.def $(TOP_ECO2)/6_2_eco_routed.def \
+	  $(TOP_ECO2)/6_2_eco_route.txt $(TOP_ECO2)/6_2_eco_spliced.def
+	$(held_def) guides $(foreach lef,$(HELD_LEFS),--lef $(lef)) $(TOP_ECO2)/6_2_eco_spliced.def \
+	  $(TOP_ECO2)/6_2_eco_unrouted.def $(TOP_ECO2)/6_2_eco_guides.txt
+	$(call top_eco2_run,6_2_eco_reroute,held_reroute.tcl)
+	$(call top_eco2_run,6_2_eco_apply,held_apply.tcl)
 	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc
 	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_final.sdc
 	$(top_eco2_orfs) do-6_report

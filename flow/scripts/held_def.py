@@ -16,14 +16,13 @@ held_def.py splice EDIT_DEF ROUTED_DEF ROUTE OUT_DEF
     the output of the route of the held DEF. Every other net keeps its own
     statement from EDIT_DEF, word for word.
 
-held_def.py release ROUTE CHECK RELEASE
-    The router's own check of the spliced block (held_apply.tcl) does not
-    spare the held wires: a routed net can break a rule against a held one
-    that the route, which takes held wires as special, did not weigh
-    (corner spacing on M2 and M3 on the first try). The held nets of each
-    such marker are added to RELEASE, for `hold --release` to route again;
-    exit status 3 when nets were added, 0 when no marker has a routed net
-    and a held one.
+held_def.py guides --lef LEF... SPLICED_DEF OUT_DEF GUIDES
+    Every regular net of SPLICED_DEF loses its wiring in OUT_DEF, and
+    GUIDES gives it route guides of the gcells (GCELLGRID) and layers that
+    its wires used: each wire's box and each via's box on both of its
+    metal layers, widened to whole gcells. The detailed router then routes
+    every net again as a regular net, so that it weighs every rule between
+    them, within the gcells of the held route (held_reroute.tcl).
 
 Net and cell names are read as the database writes them in a DEF.
 Regular wiring is read as DEF 5.8 gives it: a path's width is the layer's
@@ -31,7 +30,7 @@ default width, or the width of the net's non-default rule, and each end is
 extended by half the width unless the point gives its own extension. A
 word that this reader does not know stops it with an error.
 """
-import os
+import bisect
 import re
 import sys
 
@@ -340,7 +339,7 @@ def over_cells(shapes, boxes, vias):
     return False
 
 
-def hold(lefs, edit_def, nets_file, cells_file, out_def, route_file, release_file=None):
+def hold(lefs, edit_def, nets_file, cells_file, out_def, route_file):
     widths, tech_vias, sizes = tech_layers(lefs)
     with open(edit_def) as handle:
         text = handle.read()
@@ -353,10 +352,6 @@ def hold(lefs, edit_def, nets_file, cells_file, out_def, route_file, release_fil
     ndr = rules(text, found)
     changed = set(read_names(nets_file))
     boxes = cell_boxes(text, set(read_names(cells_file)), sizes, dbu)
-    # the router's reports name nets without the DEF's escapes
-    release = set()
-    if release_file and os.path.getsize(release_file) > 0:
-        release = {name.replace("\\", "") for name in read_names(release_file)}
 
     n_start, n_body, n_end, n_after, n_count = found["NETS"]
     s_start, s_body, s_end, s_after, s_count = found["SPECIALNETS"]
@@ -382,7 +377,7 @@ def hold(lefs, edit_def, nets_file, cells_file, out_def, route_file, release_fil
             continue
         shapes = Shapes(widths, vias, dbu)
         shapes.read(routing, ndr.get(rule) if rule else None)
-        if name.replace("\\", "") in release or over_cells(shapes, boxes, vias):
+        if over_cells(shapes, boxes, vias):
             # routed again: the statement without its routing
             released.append(name)
             kept.append(statement[:statement.index("+ ROUTED")].rstrip() + " ;\n")
@@ -449,70 +444,103 @@ def splice(edit_def, routed_def, nets_file, out_def):
     print(f"held_def: routing of {replaced} nets spliced into {out_def}")
 
 
-def release_nets(route_file, report_file, release_file):
-    """Add to RELEASE the held nets that the router's check of the whole
-    spliced block finds in a marker with a routed net. Exit status 3 when
-    it added any, 0 when none is left."""
-    routed = {name.replace("\\", "") for name in read_names(route_file)}
-    try:
-        held = set(read_names(release_file))
-    except (OSError, SystemExit):
-        held = set()
-    with open(report_file) as handle:
+
+def gcell_grid(text):
+    """Gcell edges in x and y from the DEF's GCELLGRID statements."""
+    edges = {}
+    for axis, start, count, step in re.findall(r"^GCELLGRID ([XY]) (-?\d+) DO (\d+) STEP (\d+) ;", text, re.M):
+        start, count, step = int(start), int(count), int(step)
+        edges.setdefault(axis, []).extend(start + step * index for index in range(count))
+    if set(edges) != {"X", "Y"}:
+        fail("no GCELLGRID in both axes")
+    return sorted(set(edges["X"])), sorted(set(edges["Y"]))
+
+
+def snap(edges, low, high, limit):
+    """The gcell span from the edge at or below low to the edge above high;
+    the last gcell ends at limit, the die's edge."""
+    first = max(bisect.bisect_right(edges, low) - 1, 0)
+    last = max(bisect.bisect_right(edges, high) - 1, 0)
+    end = edges[last + 1] if last + 1 < len(edges) else limit
+    return edges[first], end
+
+
+def guides(lefs, spliced_def, out_def, guide_file):
+    widths, tech_vias, _ = tech_layers(lefs)
+    with open(spliced_def) as handle:
         text = handle.read()
-    markers = text.split("violation type: ")[1:]
-    if not text.strip():
-        markers = []
-    added = set()
-    with_routed = 0
-    alone = 0
-    between = 0
-    for marker in markers:
-        nets = set(re.findall(r"net:(\S+)", marker))
-        if not nets & routed:
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if units is None:
+        fail("no UNITS")
+    dbu = int(units.group(1))
+    xs, ys = gcell_grid(text)
+    area = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if area is None:
+        fail("no DIEAREA of two points")
+    die = tuple(int(value) for value in area.groups())
+    found = sections(text)
+    vias = def_vias(text, found, tech_vias)
+    ndr = rules(text, found)
+    _, body, end, _, count = found["NETS"]
+    out = []
+    lines = []
+    routed = 0
+    boxes_total = 0
+    for name, statement in statements(text[body:end]):
+        _, head, routing, rule = split_statement(statement)
+        if routing is None:
+            out.append(statement)
             continue
-        with_routed += 1
-        others = nets - routed
-        if not others:
-            # a marker of one routed net against no other net (an obstruction
-            # or its own shapes) is left to sign-off; one between routed nets
-            # is the route's own fault, which no held net can mend
-            if len(nets) > 1:
-                between += 1
-            else:
-                alone += 1
-        added |= others - held
-    with open(release_file, "w") as handle:
-        handle.write("".join(f"{name}\n" for name in sorted(held | added)))
-    print(f"held_def: {len(markers)} markers, {with_routed} with a routed net ({between} between routed "
-          f"nets only, {alone} of one routed net alone); {len(added)} held nets added to the route, "
-          f"{len(held | added)} in all")
-    if added:
-        return 3
-    if between:
-        print("held_def: markers between routed nets are left, see the check")
-        return 1
-    return 0
+        shapes = Shapes(widths, vias, dbu)
+        shapes.read(routing, ndr.get(rule) if rule else None)
+        boxes = set()
+        for layer, x1, y1, x2, y2 in shapes.rects:
+            (gx1, gx2), (gy1, gy2) = snap(xs, x1, x2 - 1, die[2]), snap(ys, y1, y2 - 1, die[3])
+            boxes.add((layer, gx1, gy1, gx2, gy2))
+        for _, x, y, via in shapes.via_points:
+            for layer in vias[via]:
+                if layer in widths:
+                    (gx1, gx2), (gy1, gy2) = snap(xs, x, x, die[2]), snap(ys, y, y, die[3])
+                    boxes.add((layer, gx1, gy1, gx2, gy2))
+        if not boxes:
+            fail(f"{name} has wiring but no shapes")
+        routed += 1
+        boxes_total += len(boxes)
+        lines.append(f"{name}\n(\n")
+        lines.extend(f"{x1} {y1} {x2} {y2} {layer}\n" for layer, x1, y1, x2, y2 in sorted(boxes))
+        lines.append(")\n")
+        out.append(f"    - {name} " + " ".join(head) + " ;\n")
+    if len(out) != count:
+        fail(f"NETS says {count}, {len(out)} written")
+    with open(out_def, "w") as handle:
+        handle.write(text[:body] + "".join(out) + text[end:])
+    with open(guide_file, "w") as handle:
+        handle.write("".join(lines))
+    print(f"held_def: guides of {routed} routed nets ({boxes_total} boxes) in {guide_file}, "
+          f"their wiring taken out in {out_def}")
 
 
 def main(argv):
     if len(argv) >= 2 and argv[0] == "hold":
         lefs = []
-        release = None
         rest = argv[1:]
-        while len(rest) >= 2 and rest[0] in ("--lef", "--release"):
-            if rest[0] == "--lef":
-                lefs.append(rest[1])
-            else:
-                release = rest[1]
+        while len(rest) >= 2 and rest[0] == "--lef":
+            lefs.append(rest[1])
             rest = rest[2:]
         if len(rest) != 5 or not lefs:
             fail(__doc__)
-        hold(lefs, *rest, release_file=release)
+        hold(lefs, *rest)
+    elif len(argv) >= 2 and argv[0] == "guides":
+        lefs = []
+        rest = argv[1:]
+        while len(rest) >= 2 and rest[0] == "--lef":
+            lefs.append(rest[1])
+            rest = rest[2:]
+        if len(rest) != 3 or not lefs:
+            fail(__doc__)
+        guides(lefs, *rest)
     elif len(argv) == 5 and argv[0] == "splice":
         splice(*argv[1:])
-    elif len(argv) == 4 and argv[0] == "release":
-        sys.exit(release_nets(*argv[1:]))
     else:
         fail(__doc__)
 

@@ -69,11 +69,13 @@ export HOLD_SLACK_MARGIN = 10
 export VPU_ECO_SETUP_MARGIN = 15
 
 # second post-route repair (held_eco.tcl): its changed nets are routed
-# alone among held wires, so hold needs room only for the difference of
-# the estimate and the routed wire of short nets, and of the flow's
-# extraction and sign-off's
+# alone among held wires and the block is then routed again within the
+# same gcells, so hold needs room only for the difference of the estimate
+# and the routed wire of short nets, and of the flow's extraction and
+# sign-off's. Setup has more: on try 17 a margin of 8 ps in the flow read
+# +0.13 ps at sign-off on ld_valid.
 export VPU_ECO2_HOLD_MARGIN = 6
-export VPU_ECO2_SETUP_MARGIN = 8
+export VPU_ECO2_SETUP_MARGIN = 14
 
 # global route
 # Five rounds of rip-up a pass rather than thirty, and the route is kept if

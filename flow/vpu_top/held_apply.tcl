@@ -1,12 +1,11 @@
 # Second post-route repair of the top: the repaired database.
-# The repair's DEF with the changed nets' routing spliced in
-# (held_def.py splice) is read into a new database: every other net keeps
-# its DEF statement word for word, so its wires are those of the first
-# repair. The cells' and the lane's LEF are the flow's.
+# The repair's DEF, routed again whole within the gcells of the held route
+# (held_reroute.tcl), is read into a new database. The cells' and the
+# lane's LEF are the flow's.
 foreach lef [concat [list $::env(TECH_LEF)] $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/6_2_eco_spliced.def
+read_def $::env(RESULTS_DIR)/6_2_eco_rerouted.def
 
 # The supply connections are the grid's rules, which a DEF does not carry:
 # its add_global_connection lines are read from the grid's script.
@@ -26,7 +25,7 @@ set reference [[$edit getChip] getBlock]
 foreach {what count} [list instances [llength [$block getInsts]] nets [llength [$block getNets]]] {
   set expected [llength [$reference [expr {$what eq "instances" ? "getInsts" : "getNets"}]]]
   if {$count != $expected} {
-    utl::error FLW 972 "the spliced DEF has $count $what, the repair's database $expected"
+    utl::error FLW 972 "the rerouted DEF has $count $what, the repair's database $expected"
   }
 }
 set unrouted 0
@@ -40,12 +39,15 @@ if {$unrouted > 0} {
   utl::error FLW 973 "$unrouted nets with more than one pin have no wires"
 }
 
-# The router's own rule check of the whole block, with every net regular
-# again: held_def.py release reads it for markers between a routed net and
-# a held one, which the route did not weigh. It is the flow's loop, not a
-# sign-off check; sign-off judges the result on its own.
-drt::check_drc -output_file $::env(RESULTS_DIR)/6_2_eco_check.rpt -marker_name held_eco
-utl::info FLW 976 "[[$block findMarkerCategory held_eco] getMarkerCount] markers in the whole block"
+# The router's own rule check of the whole block, as a record of the
+# route; sign-off judges the result on its own.
+drt::check_drc -output_file $::env(REPORTS_DIR)/6_2_eco_check.rpt -marker_name held_eco
+set markers [[$block findMarkerCategory held_eco] getMarkerCount]
+if {$markers > 0} {
+  utl::warn FLW 976 "$markers markers in the whole block, see $::env(REPORTS_DIR)/6_2_eco_check.rpt"
+} else {
+  utl::info FLW 976 "no marker in the whole block"
+}
 
 foreach step [list [list filler_placement $::env(FILL_CELLS)] global_connect check_placement] {
   if {[catch {{*}$step} message]} {

@@ -28,9 +28,8 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
 detailed_route {*}$arguments
 
 # The router writes its report only when violations are left. They are
-# not final: the whole block is checked after the splice (held_apply.tcl),
-# and a held net in a marker with a routed net is routed in the next round
-# (held_def.py release), which fails on a marker between routed nets alone.
+# not final: the whole block is routed again after the splice
+# (held_reroute.tcl).
 if {[file exists $drc] && [file size $drc] > 0} {
   set in [open $drc]
   set violations [regexp -all -line {^violation type} [read $in]]

@@ -4,6 +4,8 @@ BUSBITCHARS "[]" ;
 DESIGN t ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2000 2000 ) ;
+GCELLGRID X 0 DO 5 STEP 400 ;
+GCELLGRID Y 0 DO 5 STEP 400 ;
 COMPONENTS 2 ;
     - u1 BUF + PLACED ( 0 0 ) N ;
     - u2 BUF + PLACED ( 1000 0 ) N ;

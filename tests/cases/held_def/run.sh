@@ -1,7 +1,7 @@
 #!/bin/bash
 # held_def.py, the second post-route repair's DEF tool, on inputs written
-# for it: the shapes it holds, a routing word it does not know, and each
-# outcome of its release step.
+# for it: the shapes it holds, a routing word it does not know, and the
+# guides it gives from wiring.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -37,24 +37,27 @@ else
   echo "held_def fails on an unknown via: $(tail -n 1 "$work/bad.out")"
 fi
 
-# 3. release: a marker of a routed and a held net adds the held one (3);
-# one between routed nets alone fails (1); none leaves it done (0)
-printf 'b\nc\n' > "$work/routed.txt"
-release() {
-  printf "$1" > "$work/check.rpt"
-  : > "$work/release.txt"
-  $tool release "$work/routed.txt" "$work/check.rpt" "$work/release.txt" > "$work/release.out" 2>&1
-  echo $?
-}
-held=$(release 'violation type: Corner Spacing\n\tsrcs: net:b net:a\n')
-added=$(cat "$work/release.txt")
-between=$(release 'violation type: Short\n\tsrcs: net:b net:c\n')
-clean=$(release '')
-if [ "$held" = 3 ] && [ "$added" = a ] && [ "$between" = 1 ] && [ "$clean" = 0 ]; then
-  echo "held_def release adds a held partner, fails between routed nets, and ends when clean"
+# 3. guides: each wire's and via's box widened to the 400 nm gcells, the
+# last gcell ending at the die's edge (net c); the wiring taken out; a DEF
+# without a gcell grid stops it
+expected=$(printf 'a\n(\n800 400 1200 800 M1\n0 400 400 800 M2\n0 400 1200 800 M2\n800 400 1200 800 M2\n)\nc\n(\n800 0 2000 400 M2\n)')
+if $tool guides --lef "$here/tech.lef" "$here/edit.def" "$work/unrouted.def" "$work/guides.txt" \
+    > "$work/guides.out" 2>&1 &&
+   [ "$(cat "$work/guides.txt")" = "$expected" ] &&
+   ! grep -q ROUTED "$work/unrouted.def" &&
+   grep -q -- "- a ( u1 Y ) ( u2 A ) + USE SIGNAL ;" "$work/unrouted.def"; then
+  echo "held_def guides gives the gcells of each wire and takes the wiring out"
 else
-  echo "FAIL: held_def release gave $held ($added), $between and $clean"
+  echo "FAIL: held_def guides"; cat "$work/guides.out" "$work/guides.txt"
   failures=$((failures + 1))
+fi
+grep -v GCELLGRID "$here/edit.def" > "$work/nogrid.def"
+if $tool guides --lef "$here/tech.lef" "$work/nogrid.def" "$work/nogrid_unrouted.def" "$work/nogrid.txt" \
+    > "$work/nogrid.out" 2>&1; then
+  echo "FAIL: held_def guides read a DEF without a gcell grid"
+  failures=$((failures + 1))
+else
+  echo "held_def guides fails without a gcell grid: $(tail -n 1 "$work/nogrid.out")"
 fi
 
 [ $failures -eq 0 ] && echo "held_def: PASS" || { echo "held_def: FAIL"; exit 1; }
