@@ -73,9 +73,10 @@ export VPU_ECO_SETUP_MARGIN = 15
 # same gcells, so hold needs room only for the difference of the estimate
 # and the routed wire of short nets, and of the flow's extraction and
 # sign-off's. Setup has more: on try 17 a margin of 8 ps in the flow read
-# +0.13 ps at sign-off on ld_valid.
-export VPU_ECO2_HOLD_MARGIN = 6
-export VPU_ECO2_SETUP_MARGIN = 14
+# +0.13 ps at sign-off on st_ready, whose long net out of the resized
+# place5253 routed 16 ps worse than its estimate.
+export VPU_ECO2_HOLD_MARGIN = 8
+export VPU_ECO2_SETUP_MARGIN = 24
 
 # global route
 # Five rounds of rip-up a pass rather than thirty, and the route is kept if
