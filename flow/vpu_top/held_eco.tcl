@@ -73,49 +73,20 @@ foreach net [$block getNets] {
 foreach net [$block getNets] {
   $net clearGuides
 }
-# 0. Clock latency. On try 17 the latest top register is the scale file's
-# (618.0 ps at SS against the specification's 595 ps insertion, and 105.8
-# ps of skew against 100 from column 3's entries at 512.2 ps): behind its
-# gate, the tree builder put four levels of BUFx24 over its 500 registers
-# where the entries' clusters have three. Its root buffer
-# (clkbuf_0_u_scale_file.clk_file, one load, the gate's only one) is taken
-# out and the gate drives the two buffers of the next level itself: a
-# trial on try 17's sign-off database with its SPEF read the scale file's
-# latest register at 589.0 ps at SS. The next latest, column 1's entry 4
-# at 597.6 ps, is behind a BUFx4 of the flow's delay chain (46 ps, on a
-# long wire to its gate); a BUFx3 there read 585.7 ps. The hold that this
-# takes from paths out of the scale file (31.1 ps at SS before) is
-# repaired below with the rest.
-set clock_removed {}
-set clock_nets {}
-proc vpu_clock_remove {name} {
-  upvar 1 block block clock_removed clock_removed clock_nets clock_nets
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 979 "no clock buffer $name"
-  }
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
-  foreach term [$out_net getITerms] {
-    if {[$term getInst] ne $inst} {
-      $term disconnect
-      $term connect $in_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  if {[llength [$out_net getITerms]] + [llength [$out_net getBTerms]] > 0} {
-    utl::error FLW 980 "[$out_net getName] still has pins after $name was taken out"
-  }
-  odb::dbNet_destroy $out_net
-  lappend clock_removed $name
-  lappend clock_nets [$in_net getName]
-  utl::info FLW 981 "clock buffer $name taken out, its loads moved to [$in_net getName]"
-}
-vpu_clock_remove clkbuf_0_u_scale_file.clk_file
+# 0. Clock latency. On try 17 the latest registers are the scale file's
+# (618.0 ps at SS against the specification's 595 ps insertion); the next
+# latest, column 1's entry 4 at 597.6 ps, is behind a BUFx4 of the flow's
+# delay chain (46 ps, on a long wire to its gate). A BUFx3 there read its
+# latest register at 574.8 ps on the routed result of the first try of
+# this repair. That try also took out the scale file's root buffer
+# (clkbuf_0_u_scale_file.clk_file) so that its gate drove the next level
+# itself: the estimate read 589.0 ps, but the routed gate, an ICGx2 on 40 um
+# of wire each way, put the scale file at 638.6 ps and its hold at BC at
+# -14.8 ps, so that edit is not made.
 replace_cell vpu_clock_delay_10 BUFx3_ASAP7_75t_L
 estimate_parasitics -placement
 vpu_read_parasitics
-vpu_state "after the clock edits"
+vpu_state "after the clock edit"
 
 # 1. Hold buffers on setup misses are sized down, each to the cell that
 # gives its worst path through the best setup while its hold stays above
@@ -312,12 +283,12 @@ foreach inst [$block getInsts] {
 }
 set removed 0
 dict for {name state} $before {
-  if {[$block findInst $name] eq "NULL" && $name ni $clock_removed} {
+  if {[$block findInst $name] eq "NULL"} {
     incr removed
   }
 }
 # A removed buffer leaves its merged net with a wire to pins that it no
-# longer has, and nothing here but the clock edit should remove one.
+# longer has, and nothing here should remove one.
 if {$removed > 0} {
   utl::error FLW 965 "$removed cells removed by the repair"
 }
@@ -331,9 +302,6 @@ foreach net [$block getNets] {
   if {[dict exists $wired [$net getName]] && [$net getWire] eq "NULL"} {
     dict set reroute [$net getName] 1
   }
-}
-foreach name $clock_nets {
-  dict set reroute $name 1
 }
 foreach inst $changed {
   foreach term [$inst getITerms] {
@@ -350,7 +318,7 @@ foreach name [dict keys $reroute] {
   }
   $net clearGuides
 }
-utl::info FLW 963 "[llength $changed] cells new, resized or moved ($moved moved), [llength $clock_removed] clock buffers taken out, [dict size $reroute] nets to route"
+utl::info FLW 963 "[llength $changed] cells new, resized or moved ($moved moved), $removed removed, [dict size $reroute] nets to route"
 if {[dict size $reroute] == 0} {
   utl::error FLW 964 "the repair changed nothing"
 }
