@@ -416,45 +416,59 @@ $(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.gds flow/vpu_top/route_eco.tcl flow/
 # layers of its spliced wiring. The final report, the GDS and the corner
 # reports follow as after the first repair. It runs at a thread count of
 # its own, since the route repeats exactly only at a fixed count.
-TOP_ECO2 = $(TOP_HOME)/results/asap7/vpu_top/eco2
 ECO2_CORES := 12
-top_eco2_orfs = $(top_route_orfs) FLOW_VARIANT=eco2 NUM_CORES=$(ECO2_CORES) \
-	TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(VPU_INPUTS)/vpu_lane_TC.lib'
 HELD_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
 held_def = $(PYTHON) flow/scripts/held_def.py
-top_eco2_run = $(top_eco2_orfs) RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/vpu_top/$(2) run
+top_held_orfs = $(top_route_orfs) FLOW_VARIANT=$(1) NUM_CORES=$(ECO2_CORES) \
+	TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(VPU_INPUTS)/vpu_lane_TC.lib'
+top_held_run = $(call top_held_orfs,$(1)) RUN_LOG_NAME_STEM=$(2) RUN_SCRIPT=$(CURDIR)/flow/vpu_top/$(3) run
+HELD_SCRIPTS = flow/vpu_top/held_eco.tcl flow/vpu_top/held_route.tcl flow/vpu_top/held_reroute.tcl \
+	flow/vpu_top/held_apply.tcl flow/scripts/held_def.py flow/common/corner_report.tcl \
+	flow/sdc/vpu_top.func.sdc flow/vpu_top/config.mk
 
-.PHONY: top-eco2
-
-top-eco2: $(TOP_ECO2)/6_final.gds
-
-$(TOP_ECO2)/6_final.gds: $(TOP_ECO)/6_final.gds flow/vpu_top/held_eco.tcl flow/vpu_top/held_route.tcl \
-		flow/vpu_top/held_reroute.tcl flow/vpu_top/held_apply.tcl flow/scripts/held_def.py \
-		flow/common/corner_report.tcl flow/sdc/vpu_top.func.sdc
-	@mkdir -p $(TOP_ECO2)
-	cp $(TOP_ECO)/6_final.odb $(TOP_ECO2)/6_2_eco_in.odb
-	cp $(TOP_ECO)/6_final.spef $(TOP_ECO2)/6_2_eco_in.spef
-	cp flow/sdc/vpu_top.func.sdc $(TOP_ECO2)/6_2_eco_project.sdc
-	$(call top_eco2_run,6_2_eco_edit,held_eco.tcl) CORNERS='WC BC'
-	$(held_def) hold $(foreach lef,$(HELD_LEFS),--lef $(lef)) \
-	  $(TOP_ECO2)/6_2_eco_edit.def $(TOP_ECO2)/6_2_eco_nets.txt $(TOP_ECO2)/6_2_eco_cells.txt \
-	  $(TOP_ECO2)/6_2_eco_held.def $(TOP_ECO2)/6_2_eco_route.txt
-	$(call top_eco2_run,6_2_eco_route,held_route.tcl)
-	$(held_def) splice $(TOP_ECO2)/6_2_eco_edit.def $(TOP_ECO2)/6_2_eco_routed.def \
-	  $(TOP_ECO2)/6_2_eco_route.txt $(TOP_ECO2)/6_2_eco_spliced.def
-	$(held_def) guides $(foreach lef,$(HELD_LEFS),--lef $(lef)) $(TOP_ECO2)/6_2_eco_spliced.def \
-	  $(TOP_ECO2)/6_2_eco_unrouted.def $(TOP_ECO2)/6_2_eco_guides.txt
-	$(call top_eco2_run,6_2_eco_reroute,held_reroute.tcl)
-	$(call top_eco2_run,6_2_eco_apply,held_apply.tcl)
-	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc
-	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_final.sdc
-	$(top_eco2_orfs) do-6_report
-	$(top_eco2_orfs) do-gds
-	for corner in $(TOP_CORNERS); do for mode in func shift; do \
-	  $(top_eco2_orfs) CORNERS=$$corner VPU_MODE=$$mode VPU_SDC_DIR=$(CURDIR)/flow/sdc \
-	    RUN_LOG_NAME_STEM=6_corner_$${corner}_$$mode RUN_SCRIPT=$(CURDIR)/flow/common/corner_report.tcl run || exit 1; \
+# top_held_repair OUT IN: the repair above from variant IN's final
+# database into variant OUT
+define top_held_repair
+$(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.gds $(HELD_SCRIPTS)
+	@mkdir -p $(TOP_HOME)/results/asap7/vpu_top/$(1)
+	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.odb $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_in.odb
+	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.spef $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_in.spef
+	cp flow/sdc/vpu_top.func.sdc $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_project.sdc
+	$$(call top_held_run,$(1),6_2_eco_edit,held_eco.tcl) CORNERS='WC BC'
+	$$(held_def) hold $$(foreach lef,$$(HELD_LEFS),--lef $$(lef)) \
+	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_edit.def $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_nets.txt \
+	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_cells.txt $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_held.def \
+	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_route.txt
+	$$(call top_held_run,$(1),6_2_eco_route,held_route.tcl)
+	$$(held_def) splice $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_edit.def \
+	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_routed.def $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_route.txt \
+	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_spliced.def
+	$$(held_def) guides $$(foreach lef,$$(HELD_LEFS),--lef $$(lef)) \
+	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_spliced.def \
+	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_unrouted.def $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_guides.txt
+	$$(call top_held_run,$(1),6_2_eco_reroute,held_reroute.tcl)
+	$$(call top_held_run,$(1),6_2_eco_apply,held_apply.tcl)
+	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.sdc $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_1_fill.sdc
+	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.sdc $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.sdc
+	$$(call top_held_orfs,$(1)) do-6_report
+	$$(call top_held_orfs,$(1)) do-gds
+	for corner in $$(TOP_CORNERS); do for mode in func shift; do \
+	  $$(call top_held_orfs,$(1)) CORNERS=$$$$corner VPU_MODE=$$$$mode VPU_SDC_DIR=$(CURDIR)/flow/sdc \
+	    RUN_LOG_NAME_STEM=6_corner_$$$${corner}_$$$$mode RUN_SCRIPT=$(CURDIR)/flow/common/corner_report.tcl run || exit 1; \
 	done; done
+endef
+
+# The second repair runs twice: from the first repair (eco2), then from
+# its own result (eco3), whose edits are the hold buffers that the first
+# round's route left wanting. On try 17 the first round's estimate of a
+# net that its slew repair split read 17 ps more hold at BC than the
+# route gave.
+.PHONY: top-eco2 top-eco3
+top-eco2: $(TOP_HOME)/results/asap7/vpu_top/eco2/6_final.gds
+top-eco3: $(TOP_HOME)/results/asap7/vpu_top/eco3/6_final.gds
+$(eval $(call top_held_repair,eco2,eco))
+$(eval $(call top_held_repair,eco3,eco2))
 
 # views for chip integration, from each level's final database
 # LANE_HOME and TOP_HOME may name read-only folders: the sessions log

@@ -1,0 +1,71 @@
+m3-top-eco2-reroute: second post-route repair, routed again whole
+=================================================================
+
+The second post-route repair (``make top-eco2``) ran twice more on try 17
+of the top after its first repair (run m3-top-route-17), in
+``build/vpu_top_route`` on 12 threads (``ECO2_CORES``). Run m3-top-eco2
+had shown that its edits meet setup, hold and slew at sign-off, and that
+routing the changed nets among held special wiring breaks corner spacing
+on M2 and M3 (199 markers), which the router does not weigh against
+special wiring.
+
+What changed
+------------
+
+After the held route and the splice, the whole block is now routed again
+as regular nets (``flow/vpu_top/held_reroute.tcl``), each net within the
+gcells and layers that its spliced wiring used:
+
+- ``flow/scripts/held_def.py guides`` takes the wiring out of every
+  regular net of the spliced DEF and writes, for each net, a route guide
+  of each wire's box and each via's box on both of its metal layers,
+  widened to whole gcells of the DEF's grid (0.57 um). Its test
+  (``tests/cases/held_def``) checks the guides of a small DEF and that a
+  DEF without a gcell grid stops it.
+- ``held_reroute.tcl`` reads that DEF and the guides (``read_guides``)
+  and runs the detailed router on the whole block, with the same retry on
+  DRT-1231 as the first repair. ``held_apply.tcl`` reads its DEF.
+- The release loop of run m3-top-eco2 (``held_def.py release``) is gone.
+- The setup margin of the edit session is 24 ps (it was 8) and the hold
+  margin 8 ps (it was 6): on run m3-top-eco2 the sizing loop stopped at
+  16.7 ps on ``st_ready``, whose rerouted net then read 16 ps worse.
+
+The router's own whole-block check (``drt::check_drc``) is kept as a
+record only: on the first repair's routed database, which passed
+sign-off's routing check, it found 404 markers, 371 of them of a net
+against itself, so its count is not sign-off's.
+
+Try A: with a clock edit of the scale file (commit ``16edbd0``)
+----------------------------------------------------------------
+
+The edit session also took out the scale file's root clock buffer
+(``clkbuf_0_u_scale_file.clk_file``), so that its gate drove the next
+level itself, and sized the delay buffer of column 1's entry 4
+(``vpu_clock_delay_10``) from BUFx4 to BUFx3, for the insertion delay
+(618.0 ps at SS against 595) and the skew across the hierarchy (105.8 ps
+against 100). A trial on try 17's sign-off database with its SPEF and a
+placement estimate of the changed nets had read the scale file's latest
+register at 589.0 ps and column 1's entry 4 at 585.7 ps.
+
+- Edit session (WC and BC): worst setup -29.7 ps and hold -23.8 ps
+  before; hold -4.1 ps after the clock edits; ``hold11847`` to BUFx2 and
+  seven cells sized up on the worst paths (setup 29.2 ps); slew repair;
+  hold repair to +8.1 ps. 94 cells new or resized, 190 changed nets.
+- Held route: 449 nets, 2,402, 178, 95, 8, 3, 3 and 0 violations, 12 min.
+- Route of the whole block within the held route's gcells: 8,834, 849,
+  388, 1 and 0 violations in five passes, 44.6 min.
+- Flow corner reports: func setup +33.7 ps at WC; hold +9.0 ps at WC,
+  -6.6 ps at TC and -14.8 ps at BC, each into the scale file.
+- The routed gate, an ICGx2 with 40 um of wire each way to the two
+  buffers of the next level, put the scale file's latest register at
+  638.6 ps at SS (flow extraction), against 618.0 ps before: the estimate
+  was 50 ps too good. Column 1's entry 4 came to 574.8 ps.
+- Sign-off ``--only routing,drc`` with ``-D top_stage=eco2``: routing
+  passed (6 of 6).
+
+The scale file's clock edit was dropped; the delay buffer's stays.
+
+Try B (commit ``cff40ea``)
+--------------------------
+
+Results to follow.
