@@ -68,4 +68,29 @@ The scale file's clock edit was dropped; the delay buffer's stays.
 Try B (commit ``cff40ea``)
 --------------------------
 
-Results to follow.
+The same without the scale file's clock edit.
+
+- Edit session: hold -23.8 ps before the hold repair, +8.1 ps after it;
+  setup 29.2 ps after ``hold11847`` to BUFx2 and the seven cells sized
+  up. 181 cells new or resized, 363 changed nets.
+- Held route, then the whole block within the held route's gcells: 8,823,
+  755, 368, 8 and 0 violations.
+- Flow corner reports: func setup +30.1 ps at WC; hold +22.8 ps at WC,
+  +9.9 ps at TC and -8.8 ps at BC, five endpoints, each a load stage of
+  column 1 or 3 into the scale file.
+- The worst of them runs through ``place4113``, whose net the first
+  repair's route had at 20.6 fF and 44.3 ps of wire delay at BC; the
+  slew repair of this session split it, and the routed part gave 15.3 ps
+  where the session's estimate had read about 17 ps more.
+- Sign-off with ``-D top_stage=eco2`` (``build/signoff_eco2b``):
+  ``SIGNOFF FAIL vpu_top (not signed off): 28 passed; failed: record;
+  open: slack, electrical`` (record failed since the run was not
+  recorded and setup moved past its tolerance). Setup +30.1 ps at SS;
+  hold -8.77 ps at FF in func and shift (5 of 14,295 endpoints, 19.3 ps
+  in all); slew 0.326 ns on one pin (``_34542_/B``) at SS against 0.32;
+  ``routing``, ``drc``, ``clocks``, ``gatesim``, ``ir``, ``lvs`` and the
+  rest passed.
+
+Try B is the input of a second round of the same repair (``make
+top-eco3``), whose edits are only what try B's route left: hold buffers
+on those endpoints and the slew pin.

@@ -57,3 +57,7 @@ m3-top-eco2,vpu_top,6_2_eco,,,,,0,,,"scripts of commit 01fba6a; edits at WC and 
 m3-top-eco2,vpu_top,6_final,0.13,,4.2,,199,5131,,"sign-off --record at commit 7e7b89f: SIGNOFF FAIL, routing and drc; 199 corner-spacing markers (39 M2, 160 M3), each between a routed net and a held wire; slack, electrical and clocks pass; not kept"
 m3-top-eco2,vpu_top,6_2_eco_rounds,,,,,,,,"commit e1ab58e: whole-block rule check and held partners routed again: round 1 193 markers with a routed net, round 2 206; stopped; top back to the first repair at 19e726b"
 m3-top-eco2,vpu_top,6_2_eco_lengthened,,,,,40,,,"commit f4b0113: held wires lengthened 13 nm (M2 M3) and 16 nm (M4 M5) at each end; route 3244 438 245 69 48 48 40 40 40 40; whole-block check 456 markers with a routed net (429 corner spacing); stopped and reverted at c47866d"
+m3-top-eco2-reroute,vpu_top,6_2_eco_a,33.7,,-14.8,,0,,,"try A, scripts of commit 16edbd0 on 12 threads: scale file's root clock buffer taken out, column 1 entry 4 delay buffer BUFx3; 94 cells changed, 449 nets routed among held wires (12 min); whole block routed again in the held gcells: 8834 849 388 1 0 in 44.6 min; flow corners: setup +33.7 WC, hold -6.6 TC and -14.8 BC into the scale file; scale file latest register 638.6 ps at SS (618.0 before)"
+m3-top-eco2-reroute,vpu_top,6_final_a,,,,,0,,,"sign-off --only routing,drc -D top_stage=eco2 on try A: routing PASS (6 of 6), drc PASS (3 of 3); not kept"
+m3-top-eco2-reroute,vpu_top,6_2_eco_b,30.1,,-8.8,,0,,,"try B, commit cff40ea on 12 threads: scale file's clock edit dropped; 181 cells changed, 363 nets; held route then whole block in the held gcells: 8823 755 368 8 0; flow corners: setup +30.1 WC, hold -8.8 BC into the scale file (a net that slew repair split routed 17 ps faster at BC than its estimate)"
+m3-top-eco2-reroute,vpu_top,6_final_b,30.1,,-8.8,,0,5135,,"sign-off -D top_stage=eco2 at commit cff40ea on try B: 28 passed, open slack (hold -8.77 ps at FF, 5 endpoints into the scale file) and electrical (1 pin 0.326 ns at SS); setup +30.1 ps at SS; routing, drc, clocks, gatesim, ir pass"
