@@ -427,15 +427,15 @@ HELD_SCRIPTS = flow/vpu_top/held_eco.tcl flow/vpu_top/held_route.tcl flow/vpu_to
 	flow/vpu_top/held_apply.tcl flow/scripts/held_def.py flow/common/corner_report.tcl \
 	flow/sdc/vpu_top.func.sdc flow/vpu_top/config.mk
 
-# top_held_repair OUT IN: the repair above from variant IN's final
-# database into variant OUT
+# top_held_repair OUT IN [SETTINGS]: the repair above from variant IN's
+# final database into variant OUT, with SETTINGS for its edit session
 define top_held_repair
 $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.gds $(HELD_SCRIPTS)
 	@mkdir -p $(TOP_HOME)/results/asap7/vpu_top/$(1)
 	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.odb $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_in.odb
 	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.spef $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_in.spef
 	cp flow/sdc/vpu_top.func.sdc $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_project.sdc
-	$$(call top_held_run,$(1),6_2_eco_edit,held_eco.tcl) CORNERS='WC BC'
+	$$(call top_held_run,$(1),6_2_eco_edit,held_eco.tcl) CORNERS='WC BC' $(3)
 	$$(held_def) hold $$(foreach lef,$$(HELD_LEFS),--lef $$(lef)) \
 	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_edit.def $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_nets.txt \
 	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_cells.txt $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_held.def \
@@ -459,16 +459,20 @@ $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vp
 	done; done
 endef
 
-# The second repair runs twice: from the first repair (eco2), then from
-# its own result (eco3), whose edits are the hold buffers that the first
-# round's route left wanting. On try 17 the first round's estimate of a
-# net that its slew repair split read 17 ps more hold at BC than the
-# route gave.
-.PHONY: top-eco2 top-eco3
+# The second repair runs three times: from the first repair (eco2), then
+# from its own result (eco3 and eco4), each time with the hold buffers
+# that the round before left wanting. On try 17 the first round's estimate
+# of a net that its slew repair split read 17 ps more hold at BC than the
+# route gave, and the second round's of a port net's new hold buffer 8 ps
+# more (-0.2 ps at BC from 8 ps of margin), so the third round repairs
+# hold with 12 ps of margin.
+.PHONY: top-eco2 top-eco3 top-eco4
 top-eco2: $(TOP_HOME)/results/asap7/vpu_top/eco2/6_final.gds
 top-eco3: $(TOP_HOME)/results/asap7/vpu_top/eco3/6_final.gds
+top-eco4: $(TOP_HOME)/results/asap7/vpu_top/eco4/6_final.gds
 $(eval $(call top_held_repair,eco2,eco))
 $(eval $(call top_held_repair,eco3,eco2))
+$(eval $(call top_held_repair,eco4,eco3,VPU_ECO2_HOLD_MARGIN=12))
 
 # views for chip integration, from each level's final database
 # LANE_HOME and TOP_HOME may name read-only folders: the sessions log
