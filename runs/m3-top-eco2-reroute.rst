@@ -94,3 +94,32 @@ The same without the scale file's clock edit.
 Try B is the input of a second round of the same repair (``make
 top-eco3``), whose edits are only what try B's route left: hold buffers
 on those endpoints and the slew pin.
+
+Round 2 (``make top-eco3``, commit ``4d19982``)
+-----------------------------------------------
+
+The same repair from try B's result.
+
+- Edit session: setup 30.1 ps, hold -8.8 ps and one slew miss before;
+  slew repair, then hold repair to +8.0 ps. 63 cells new, 123 changed
+  nets.
+- Held route: 329 nets, 1,210 violations down to 1 left after ten passes
+  (the whole-block route that follows clears it). Whole block within the
+  held gcells: 8,352, 795, 330, 7 and 0 violations.
+- Flow corner reports: func setup +31.5 ps at WC; hold +22.0 ps at WC,
+  +10.9 ps at TC and -0.2 ps at BC, one endpoint (``ld_data[320]`` into
+  column 1's load stage, through a hold buffer whose estimate read 8 ps
+  more than its route).
+- Sign-off with ``-D top_stage=eco3`` (``build/signoff_eco3``): hold
+  -0.155 ps at FF in func and shift on that endpoint alone; every slew
+  and capacitance item passed, so that sign-off asked for the pending
+  row of the top's electrical check to be removed.
+
+Round 3 (``make top-eco4``, commit ``c173349``)
+-----------------------------------------------
+
+The same from round 2's result, with 12 ps of hold margin in the edit
+session (``VPU_ECO2_HOLD_MARGIN=12`` for this round only).
+
+- Edit session: setup 31.5 ps, hold -0.3 ps before; hold repair to
+  +12.0 ps, setup unchanged. 336 cells new, 670 changed nets.
