@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES ?= 4
 BUILD := $(CURDIR)/build
 PYTHON ?= python3
