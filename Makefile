@@ -230,7 +230,7 @@ ci:
 
 # every result from the committed files
 # Runs repeat exactly only at a fixed thread count, so the routed levels are
-# always built on 8.
+# always built on 8, and the second repair's rounds on their own 12.
 RESULT_CORES := 8
 CHECKS := build/checks
 
@@ -241,11 +241,14 @@ results:
 	$(MAKE) --no-print-directory lane-route-views
 	$(MAKE) --no-print-directory top-gds NUM_CORES=$(RESULT_CORES)
 	$(MAKE) --no-print-directory top-eco NUM_CORES=$(RESULT_CORES)
+	$(MAKE) --no-print-directory top-eco2
+	$(MAKE) --no-print-directory top-eco3
+	$(MAKE) --no-print-directory top-eco4
 
 # the project's own checks on the routed levels; each runs, and any failure
 # fails the target
 LANE_FINAL = $(LANE_ROUTE_RESULTS)/6_final
-TOP_STAGE ?= eco
+TOP_STAGE ?= eco4
 TOP_FINAL = $(TOP_HOME)/results/asap7/vpu_top/$(TOP_STAGE)/6_final
 OWN_CHECKS := rules_lane rules_top flat_lane flat_top vt_lane vt_top scan_lane scan_top xcheck read_schedule
 
@@ -406,8 +409,8 @@ $(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.gds flow/vpu_top/route_eco.tcl flow/
 
 # second post-route repair of the top, with every unchanged wire held
 # while the changed nets are routed
-# It is not part of `make results` and not the default database until its
-# sign-off passes. The edits (sizing of hold buffers on setup misses, slew,
+# Its last round is the top's default database and part of `make results`.
+# The edits (sizing of hold buffers on setup misses, slew,
 # hold) are made in one session with WC and BC; the changed nets are then
 # routed by themselves, with every other routed net held as special wiring,
 # and spliced back into the repair's DEF. The router weighs only minimum

@@ -5,14 +5,14 @@ design = "designs/vpu_top.json"
 # multiplied by this.
 patience = 3
 
-# the routed top after its post-route repair (top_stage = "base" for the
-# flow's own result, "eco2" for the second repair, which does not route
-# clean), on the routed lane's views; CI's early run points
+# the routed top after its post-route repairs: the last round of the
+# second repair ("eco4"; "eco" for the first repair alone, "base" for the
+# flow's own result), on the routed lane's views; CI's early run points
 # both at the placed levels with -D
 [vars]
 top_home = "build/vpu_top_route"
 lane_home = "build/vpu_lane_route"
-top_stage = "eco"
+top_stage = "eco4"
 
 [files]
 synth = "$top_home/results/asap7/vpu_top/base/1_2_yosys.v"
