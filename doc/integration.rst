@@ -128,14 +128,15 @@ the 100 ps across the hierarchy: its link flops should be clocked within
 37.5 ps of that mean, so that the two ends of every link path are at most
 100 ps apart. The issue stage has the same budget on the operation link.
 
-On the routed and repaired top of run m3-top-route-17 (try 17), flat
-timing at SS gave 618.0 ps from the ``clk`` pin to the latest flop, the
-scale file's, with the lane clock pins reached at up to 378.9 ps, and
-``cfg_clk`` reached its flops at 546.8 ps. The first figure is over the
-595 ps limit, so the core's tree must allow for it until the unit meets
-it. The port budgets count from the mean arrival at the port registers,
-which sign-off measured at 509.0 ps at SS on that layout, with the
-registers within 43.0 ps of it.
+On the routed top of run m3-top-eco2-reroute (try 17 after its second
+post-route repair), flat timing at SS gave 613.8 ps from the ``clk`` pin to
+the latest flop, the scale file's, with the lane clock pins reached at up
+to 381.9 ps, and ``cfg_clk`` reached its flops at 551.3 ps. The skew across
+the hierarchy was 97.1 ps at SS and 84.2 ps at FF. The first figure is
+over the 595 ps limit, so the core's tree must allow for it until the unit
+meets it. The port budgets count from the mean arrival at the port
+registers, which sign-off measured at 510.1 ps at SS on that layout,
+with the registers within 37.3 ps of it.
 
 ``cfg_clk`` is made inside the unit by a clock gate on ``clk`` and has no
 port. It rises at every second rising edge of ``clk``, at the end of each
@@ -206,8 +207,8 @@ to the M9 pins is outside this limit. For IR analysis every SRAM counts
 2 mW, 64 mW for the 32 SRAMs.
 
 The worst static drop of the full sign-off runs is given below (lane from
-run m3-lane-route, top from run m3-top-route-17, try 17 after its
-post-route repair). Each level is within its share, and the sum is within
+run m3-lane-route, top from run m3-top-eco2-reroute, try 17 after its
+second post-route repair). Each level is within its share, and the sum is within
 the 3% target.
 
 =========  ==========  ==========  ===============

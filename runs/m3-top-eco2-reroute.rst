@@ -123,3 +123,46 @@ session (``VPU_ECO2_HOLD_MARGIN=12`` for this round only).
 
 - Edit session: setup 31.5 ps, hold -0.3 ps before; hold repair to
   +12.0 ps, setup unchanged. 336 cells new, 670 changed nets.
+- Held route: 1,358 nets, 3,644 violations down to 5 left after ten
+  passes. Whole block within the held gcells: 8,500, 584, 228, 3 and 0
+  violations, 40.2 min.
+- Flow corner reports: func setup +35.6 ps at WC; hold +26.0 ps at WC,
+  +17.1 ps at TC and +7.2 ps at BC.
+
+Outcome
+-------
+
+Round 3's database is the top's default (``TOP_STAGE`` and
+``top_stage`` are ``eco4`` from commit ``71700e0``), and ``make results``
+builds the three rounds after the first repair.
+
+Sign-off with ``--record`` at commit ``71700e0``: ``SIGNOFF PASS vpu_top:
+30 passed``. Setup +35.6 ps at SS; hold +7.2 ps at FF, +17.1 ps at TT and
++26.0 ps at SS, the same in shift; no slew or capacitance miss; routing
+and the rule deck pass; static IR drop 1.89% on VDD and 1.62% on VSS;
+270.1 mW.
+
+The own checks (``make checks CHECKS=build/checks_eco4``) on the same
+files:
+
+- Flat timing: func setup +16.0 ps at SS and hold +1.3 ps at FF; shift
+  hold -1.2 ps at FF on one path, ``scan_in[15]`` through lane 0's hold
+  buffers into a scan input inside the lane (sign-off times it through
+  the lane's Liberty view and passes it).
+- ``clk`` insertion 613.8 ps at SS against 595 (the scale file), skew
+  across the hierarchy 97.1 ps at SS and 84.2 ps at FF against 100,
+  ``cfg_clk`` insertion 551.3 ps.
+- Rule report: 65 trunk segments below M6 (701.8 um).
+- SLVT share, scan shift, the four-state run and the bank read schedule
+  pass.
+
+What limits the result, for the next attempt:
+
+- Each round's estimate of its changed nets, not the whole-block route,
+  sets how much margin the next needs: a split net read 17 ps more hold
+  than it routed at, a port hold buffer 8 ps more. The unchanged nets
+  moved by a few picoseconds in the whole-block route, since each keeps
+  its gcells and layers.
+- The scale file's latency needs the clock tree built again with one
+  level less behind its gate; an edit on the routed block that took a
+  level out left the gate driving 80 um of wire.

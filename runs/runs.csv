@@ -61,3 +61,8 @@ m3-top-eco2-reroute,vpu_top,6_2_eco_a,33.7,,-14.8,,0,,,"try A, scripts of commit
 m3-top-eco2-reroute,vpu_top,6_final_a,,,,,0,,,"sign-off --only routing,drc -D top_stage=eco2 on try A: routing PASS (6 of 6), drc PASS (3 of 3); not kept"
 m3-top-eco2-reroute,vpu_top,6_2_eco_b,30.1,,-8.8,,0,,,"try B, commit cff40ea on 12 threads: scale file's clock edit dropped; 181 cells changed, 363 nets; held route then whole block in the held gcells: 8823 755 368 8 0; flow corners: setup +30.1 WC, hold -8.8 BC into the scale file (a net that slew repair split routed 17 ps faster at BC than its estimate)"
 m3-top-eco2-reroute,vpu_top,6_final_b,30.1,,-8.8,,0,5135,,"sign-off -D top_stage=eco2 at commit cff40ea on try B: 28 passed, open slack (hold -8.77 ps at FF, 5 endpoints into the scale file) and electrical (1 pin 0.326 ns at SS); setup +30.1 ps at SS; routing, drc, clocks, gatesim, ir pass"
+m3-top-eco2-reroute,vpu_top,6_2_eco_r2,31.5,,-0.2,,0,,,"round 2 (make top-eco3, commit 4d19982) from try B: slew repair and hold repair to +8.0 ps; 63 cells, 123 nets; held route left 1 violation; whole block 8352 795 330 7 0; flow corners setup +31.5 WC, hold -0.2 BC (ld_data[320] into column 1's load stage)"
+m3-top-eco2-reroute,vpu_top,6_final_r2,31.5,,-0.155,,0,,,"sign-off -D top_stage=eco3 at commit c173349: 28 passed; open slack (hold -0.155 ps at FF, 1 endpoint); electrical met (its pending row asked to be removed); not kept"
+m3-top-eco2-reroute,vpu_top,6_2_eco_r3,35.6,,7.2,,0,,,"round 3 (make top-eco4, commit c173349) from round 2, hold margin 12 ps: 336 cells, 670 nets; held route 3644 342 175 21 12 12 5 5 5 5 (left to the next step); whole block 8500 584 228 3 0 in 40.2 min; flow corners setup +35.6 WC, hold +17.1 TC, +7.2 BC"
+m3-top-eco2-reroute,vpu_top,6_final,35.6,,7.2,,0,5175,,"sign-off --record at commit 71700e0 (default database eco4): SIGNOFF PASS vpu_top: 30 passed; setup +35.6 ps at SS, hold +7.2 ps at FF, +17.1 TT, +26.0 SS, same in shift; ir 1.89% VDD 1.62% VSS; power 270.1 mW"
+m3-top-eco2-reroute,vpu_top,checks,16.0,,-1.2,,,,,"make checks CHECKS=build/checks_eco4: flat func setup +16.0 SS, hold +1.3 FF; shift FF hold -1.2 (scan_in[15] into lane 0); insertion 613.8 ps SS (fail), skew 97.1 SS and 84.2 FF (pass), cfg_clk 551.3; rules_top 65 trunk segments below M6 (701.8 um); vt, scan, xcheck, read_schedule pass"

@@ -12,8 +12,8 @@ macros each, and the top `vpu_top`.
 
 <img src="doc/figures/vpu_top_routed.png" width="520" alt="routed vpu_top, two rows of four lanes on a spine">
 
-`vpu_top` routed and repaired (run m3-top-route-17, try 17), drawn from
-its GDS with the lanes' own layout: eight lanes in two rows on the spine
+`vpu_top` routed and repaired (run m3-top-eco2-reroute, try 17 after the
+second post-route repair), drawn from its GDS with the lanes' own layout: eight lanes in two rows on the spine
 that holds the column stages, with the queue, sequencer, registers and
 AXI4-Lite port in the west column. The channels between lanes carry wires
 only.
@@ -21,39 +21,40 @@ only.
 ## Targets and results
 
 The lane's figures come from run m3-lane-route, built at commit `bbaca3a`
-and signed off again at `b220b41` and at `520961b`; the top's from try 17
-of run m3-top-route-17, built and repaired at commits `ad66f1c` and
-`7cf21f0` and signed off (with `--record`) at `520961b` and again at
-`19e726b`, with the same figures. The own checks
-ran on the same files. `vpu_lane` is signed off. `vpu_top` is not: its
-sign-off run ends `SIGNOFF OPEN vpu_top (not signed off): 28 passed; open: slack, electrical`, and the top misses three of the
-project's own targets (insertion delay, skew across the hierarchy and
-trunk wire below M6) besides flat setup and hold.
+and signed off again at `b220b41` and at `520961b`. The top's come from
+try 17 of run m3-top-route-17 (built at `ad66f1c`, first post-route repair
+at `7cf21f0`) after three rounds of the second post-route repair of run
+m3-top-eco2-reroute (`make top-eco2`, `top-eco3` and `top-eco4`, scripts of
+commit `c173349`), signed off with `--record` at `71700e0`. The own checks
+ran on the same files. Both levels are signed off (`SIGNOFF PASS`); the top
+still misses three of the project's own targets: insertion delay, trunk
+wire below M6, and flat hold in shift at FF by 1.2 ps on one path into a
+lane.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | clock at SS, lane | 1.25 ns, setup met | +16.0 ps at sign-off, 5% OCV, 40 ps uncertainty | m3-lane-route |
 | hold, lane | met at SS and FF | +7.4 ps at sign-off; flat run +7.4 ps at FF | m3-lane-route |
-| clock at SS, top | 1.25 ns, setup met | -28.2 ps at sign-off after the post-route repair (`ld_valid` into the sequencer behind a hold buffer of the repair, 103 endpoints); -52.3 ps before it | m3-top-route-17 |
-| hold, top | met at SS and FF | met at SS, -0.6 ps at TT, -23.8 ps at FF at sign-off, the same in shift (22 endpoints at FF, column 3's load stages into the scale file); -37.9 ps at FF before the repair | m3-top-route-17 |
+| clock at SS, top | 1.25 ns, setup met | +35.6 ps at sign-off after the second repair; -28.2 ps after the first, -52.3 ps before it | m3-top-eco2-reroute |
+| hold, top | met at SS and FF | +7.2 ps at FF, +17.1 ps at TT, +26.0 ps at SS at sign-off, the same in shift; -23.8 ps at FF after the first repair | m3-top-eco2-reroute |
 | FP8 MACs per lane cycle | at least 8 | 8.0 | bench `+test=workload` |
 | BF16 MACs per lane cycle | at least 4 | 4.0 | bench `+test=workload` |
 | accumulator read to write-back | at most 8 cycles | 7, lane assertion in every bench run | bench |
 | lane count N | 6 to 8, nearest 169,000 placed | 8 (8 x 16,322 + 29,788 = 160,364 at first placement) | m1-top-place |
-| SLVT share | at most 25% | 0% at both levels (LVT only) | m3-lane-route, m3-top-route-17 |
-| clk insertion delay | at most 595 ps | 618.0 ps at SS: over (the scale file's gated branch; trunk to lane pin 378.9 ps) | m3-top-route-17 |
-| cfg_clk insertion delay | at most 714 ps | 546.8 ps at SS | m3-top-route-17 |
-| skew across the hierarchy | at most 100 ps | 105.8 ps at SS: over; 93.9 ps at FF | m3-top-route-17 |
-| static IR drop | lane 1.0%, top 2.0% | lane passes; top 1.89% VDD, 1.62% VSS | m3-lane-route, m3-top-route-17 |
-| rule report | zero of each count | lane 0 of each; top 74 trunk segments below M6 (709.0 um), 0 on reserved tracks, 0 unpadded | m3-lane-route, m3-top-route-17 |
-| scan shift | every chain | lane 8 chains of 174 and 175; routed top 72 chains (828 and 829 in the top) | m3-lane-route, m3-top-route-17 |
-| four-state run of the top | no control output unknown after reset | pass | `scripts/xcheck.sh`, m3-top-route-17 |
-| bank read schedule | every bank read as the specification times it | pass: 557,984 reads in 12 runs, 0 errors | `scripts/read_schedule.sh`, m3-top-route-17 |
+| SLVT share | at most 25% | 0% at both levels (LVT only) | m3-lane-route, m3-top-eco2-reroute |
+| clk insertion delay | at most 595 ps | 613.8 ps at SS: over (the scale file's gated branch; trunk to lane pin 381.9 ps) | m3-top-eco2-reroute |
+| cfg_clk insertion delay | at most 714 ps | 551.3 ps at SS | m3-top-eco2-reroute |
+| skew across the hierarchy | at most 100 ps | 97.1 ps at SS, 84.2 ps at FF | m3-top-eco2-reroute |
+| static IR drop | lane 1.0%, top 2.0% | lane passes; top 1.89% VDD, 1.62% VSS | m3-lane-route, m3-top-eco2-reroute |
+| rule report | zero of each count | lane 0 of each; top 65 trunk segments below M6 (701.8 um), 0 on reserved tracks, 0 unpadded | m3-lane-route, m3-top-eco2-reroute |
+| scan shift | every chain | lane 8 chains of 174 and 175; routed top 72 chains (828 and 829 in the top) | m3-lane-route, m3-top-eco2-reroute |
+| four-state run of the top | no control output unknown after reset | pass | `scripts/xcheck.sh`, m3-top-eco2-reroute |
+| bank read schedule | every bank read as the specification times it | pass: 557,984 reads in 12 runs, 0 errors | `scripts/read_schedule.sh`, m3-top-eco2-reroute |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | m3-lane-route, m3-top-route |
 | mutants caught | 85% of 30, 70% of 20 in control logic | lane 96.7% and 95.0%; top 96.7% and 70.0% (survivors listed in the records) | m3-lane-route, m3-top-route |
 | gate-level simulation | every run from random and all-ones starts | 24 of 24 at each level, on both netlists | m3-lane-route, m3-top-route |
-| outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-lane-route, m3-top-route-17 |
-| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (30 checks); vpu_top: not signed off (see Status) | m3-lane-route, m3-top-route-17 |
+| outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-lane-route, m3-top-eco2-reroute |
+| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (30 checks); vpu_top: SIGNOFF PASS (30 checks) | m3-lane-route, m3-top-eco2-reroute |
 
 ## Building
 
@@ -72,9 +73,9 @@ tests that show each of the project's own checks failing on a bad input. A run o
 | Command | Result |
 |---|---|
 | `make lane-place`, `make top-place` | each level through global placement (the top on the placed lane's views) |
-| `make results` | both levels to GDS on 8 threads: `lane-gds`, `lane-route-views`, `top-gds`, `top-eco` |
-| `make top-eco` | the top's post-route repair, one corner a session, which routes the whole block again, then its final report, GDS and timing at each corner and mode; its result is the default (`TOP_STAGE=base` and `-D top_stage=base` select the flow's own) |
-| `make top-eco2` | a second post-route repair of the top that routes only the nets it changes, with every other wire held; not part of `make results` and not the default, since its route breaks corner spacing against held wires (run m3-top-eco2) |
+| `make results` | both levels to GDS: `lane-gds`, `lane-route-views`, `top-gds` and `top-eco` on 8 threads, then `top-eco2`, `top-eco3` and `top-eco4` on 12 |
+| `make top-eco` | the top's first post-route repair, one corner a session, which routes the whole block again, then its final report, GDS and timing at each corner and mode (`TOP_STAGE=base` and `-D top_stage=base` select the flow's own result) |
+| `make top-eco2`, `top-eco3`, `top-eco4` | three rounds of a second post-route repair of the top, each from the result of the one before: edits in one session with WC and BC, the changed nets routed among held wires, then the whole block routed again within the gcells of that route (run m3-top-eco2-reroute); the last round is the default (`TOP_STAGE=eco` and `-D top_stage=eco` select the first repair) |
 | `make checks` | the project's own checks on the routed levels (logs in `build/checks`) |
 | `make signoff` | full sign-off runs of the lane, then the top |
 | `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDCs of both levels in `build/views`; LEF and Liberty are also kept under `views/` |
@@ -121,51 +122,43 @@ quiet in a reset, and catches the sign-off mutants above their bars; the
 four-state run of the top; the lane, routed to GDS and signed off
 (`SIGNOFF PASS vpu_lane: 30 passed`), with its register files clocked with
 its registers (33.9 ps of skew inside the lane) and no trunk wire below M5;
-the hand-off views of both levels under `views/`, rebuilt from these
+the top, routed to GDS and signed off (`SIGNOFF PASS vpu_top: 30 passed`,
+setup +35.6 ps at SS and hold +7.2 ps at FF); the hand-off views of both levels under `views/`, rebuilt from these
 layouts; the project's own checks, each with a test that fails on a bad
 input.
 
-Open at the top, each a row in `signoff/pending` with its figure and cause:
+Open at the top, each a row in `signoff/pending` with its figure and cause,
+all three the project's own targets:
 
-- Setup misses by 28.2 ps at SS from `ld_valid` into the sequencer, through
-  a hold buffer that the post-route repair's hold pass put on the port net
-  at BC, where its setup pass at WC could not see it. Hold misses by
-  0.6 ps at TT and 23.8 ps at FF (22 endpoints), column 3's load stages
-  into the scale file, in func and shift. The repair (`make top-eco`) now
-  routes: it took setup from -52.3 ps and FF hold from -37.9 ps, but its
-  full detailed route moved the clock wires after its hold pass had met
-  hold on placement estimates.
-- Eight pins are over the slew limit at SS, on nets that the repair's
-  route made longer than the estimate it mended them on.
-- Own targets: `clk` insertion 618.0 ps against 595 ps and skew across the
-  hierarchy 105.8 ps against 100 ps, both set by the scale file's gated
-  branch, whose clock arrives last; 74 trunk segments below M6, in the
-  tree builder's inner nets of the gated clusters. The spine trunk itself
-  now routes on M6 by its own guides.
+- `clk` insertion 613.8 ps against 595 ps, set by the scale file's gated
+  branch, whose registers are clocked last (four levels of buffers behind
+  its gate where the entries' clusters have three). Tries 16 and 17 built
+  the trunk again (658.8 and 618.0 ps); a repair that took out the scale
+  file's root buffer made it worse (638.6 ps: its gate could not drive the
+  next level's wire). The skew across the hierarchy now meets its limit
+  (97.1 ps at SS), after a delay buffer of column 1 was sized.
+- Flat hold in shift at FF: -1.2 ps on one path, `scan_in[15]` through
+  lane 0's hold buffers into a scan input inside the lane; +1.3 ps in
+  func. Sign-off, which times the top on the lane's Liberty view, passes
+  it.
+- 65 trunk segments below M6, in the tree builder's inner nets of the
+  gated clusters, whose buffers stand under the spine's M6 strap pairs.
+  The spine trunk itself routes on M6 by its own guides.
 
 Closed at the top in this milestone: the clock checks of sign-off (port
 skew and clock slew), the deck's M6.AUX.3 markers, buffers at every port,
 the unread-input list, gate-level simulation, the AXI4-Lite setup miss
-and the `ld_valid` miss of try 14 at its cause, the flow's last timing report, which agrees with sign-off
-within 3.7 ps one corner a session (run m3-top-route), and, with try 16,
-the static IR drop (one grid a lane row, with halos that let the M5 straps
-reach the spine's rows), the routing marker (south pins kept off the M7
-straps) and the shift-mode hold of the AXI4-Lite inputs (run
-m3-top-route-16), and, with try 17, a post-route repair that routes to
-zero violations, the `st_ready` setup paths and the SS hold, and the spine
-trunk on M6 (run m3-top-route-17).
+and the `ld_valid` miss of try 14 at its cause, the flow's last timing
+report, which agrees with sign-off within 3.7 ps one corner a session (run
+m3-top-route), the static IR drop, the routing marker and the shift-mode
+hold of the AXI4-Lite inputs (run m3-top-route-16), a first post-route
+repair that routes to zero violations and the spine trunk on M6 (run
+m3-top-route-17), and, with the second repair, setup, hold and slew at
+every corner and the skew across the hierarchy (run m3-top-eco2-reroute). The second repair's first form
+routed the changed nets among held special wiring and broke corner spacing
+against it (run m3-top-eco2); it now routes the whole block again as
+regular nets within the gcells of that route, which sign-off's routing and
+rule-deck checks pass.
 
-A second post-route repair (`make top-eco2`, run m3-top-eco2) made the
-edits that the open timing items call for: the hold buffer on `ld_valid`
-sized down, two cells on `st_ready` sized up, 16 slew buffers and 100 hold
-buffers, in one session with both corners, and routed only the changed
-nets, with every other wire held as fixed wiring. On its database
-sign-off's `slack`, `electrical` and `clocks` passed (setup +0.13 ps at SS,
-hold +4.2 ps at FF), but `routing` and `drc` failed: 199 corner-spacing
-markers on M2 and M3, each between a routed net and a held wire, which
-the router does not weigh against fixed wiring. Routing the held nets of
-those markers again moved the markers to the next neighbours (193, then
-206), and lengthening the held wires at their ends made them more (456),
-so that database is not kept, and the top stays on the first repair's.
-
-Release 1.0 is not made, since `vpu_top` is not signed off.
+Release 1.0 is not made: both levels are signed off, but three of the
+project's own targets are open, and the release asks that nothing is.
