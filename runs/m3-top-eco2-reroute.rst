@@ -156,6 +156,12 @@ files:
 - SLVT share, scan shift, the four-state run and the bank read schedule
   pass.
 
+Noticed and left as it is: a database read back from a DEF reports a
+core area of 58,655.9 um2 against the first repair's 59,493.9 um2, with
+the die area equal (as in run m3-top-eco2); sign-off's size and
+placement checks pass on it, and its utilisation figure (77.3%) rests on
+the smaller core area.
+
 What limits the result, for the next attempt:
 
 - Each round's estimate of its changed nets, not the whole-block route,
