@@ -68,7 +68,7 @@ the sign-off checks `lock`, `design` and `bench` for both levels,
 `coverage` for both levels and `mutants` for the top; the lane through
 global placement; the flow gate, the floorplan and scan check and the rule
 report on the placed lane; `signoff run --early` on both levels; and the
-tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit 8f95aad took 14 min 20 s (22 passed, 0 failed).
+tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit ed87c00, with an emptied environment, took 10 min 41 s (22 passed, 0 failed).
 
 | Command | Result |
 |---|---|
