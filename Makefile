@@ -86,7 +86,7 @@ lane-views: $(LANE_VIEW_FILES)
 $(LANE_VIEW_FILES) &: $(LANE_RESULTS)/$(LANE_SOURCE).odb flow/common/abstract.tcl
 	@mkdir -p $(LANE_VIEWS)
 	for corner in $(LANE_CORNERS); do \
-	  $(call orfs,vpu_lane) CORNER=$$corner VPU_VIEWS=$(LANE_VIEWS) \
+	  $(call orfs,vpu_lane) CORNER=$$corner VPU_VIEWS=$(LANE_VIEWS) VPU_VIEW_IDEAL=1 \
 	    VPU_VIEW_SOURCE=$(LANE_SOURCE) RUN_LOG_NAME_STEM=abstract_$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl run || exit 1; \
 	done
@@ -180,7 +180,7 @@ ci-lane-early:
 	$(call signoff_step,signoff/vpu_lane.toml --early $(LANE_RESULTS)/3_place.odb,ci_lane_early)
 
 ci-top-early:
-	$(call signoff_step,signoff/vpu_top.toml -D top_home=build/vpu_top -D lane_home=build/vpu_lane --early $(CI_TOP_RESULTS)/1_2_yosys.v,ci_top_early)
+	$(call signoff_step,signoff/vpu_top.toml -D top_home=build/vpu_top -D lane_home=build/vpu_lane -D lane_timed=build/vpu_lane/views --early $(CI_TOP_RESULTS)/1_2_yosys.v,ci_top_early)
 
 # placed lane
 ci-lane-place: lane-place
@@ -314,23 +314,39 @@ lane-gds: lane-route-inputs
 
 # views of the routed lane for the top, one session for each corner, with
 # the flow's SPEF
+# The top's flow reads them with ideal clocks (VPU_VIEW_IDEAL), as it has
+# since milestone 2, so that its stages up to the second repair's third
+# round stay as they are; the arcs then leave out the lane's tree. The
+# timed views beside them, with the tree propagated, serve the fourth
+# round, sign-off and the views for integration.
 LANE_ROUTE_RESULTS := $(LANE_HOME)/results/asap7/vpu_lane/base
 LANE_ROUTE_VIEWS := $(LANE_HOME)/views
+LANE_TIMED_VIEWS := $(LANE_HOME)/views_timed
 LANE_ROUTE_VIEW_FILES := $(LANE_ROUTE_VIEWS)/vpu_lane.lef $(LANE_ROUTE_VIEWS)/vpu_lane.gds \
 	$(foreach corner,$(LANE_CORNERS),$(LANE_ROUTE_VIEWS)/vpu_lane_$(corner).lib)
+LANE_TIMED_VIEW_FILES := $(foreach corner,$(LANE_CORNERS),$(LANE_TIMED_VIEWS)/vpu_lane_$(corner).lib)
 
-lane-route-views: $(LANE_ROUTE_VIEW_FILES)
+lane-route-views: $(LANE_ROUTE_VIEW_FILES) $(LANE_TIMED_VIEW_FILES)
+
+lane_view_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/vpu_lane/config.mk WORK_HOME=$(abspath $(LANE_HOME)) \
+	NUM_CORES=$(NUM_CORES) VPU_VIEW_SOURCE=6_final RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl
 
 $(LANE_ROUTE_VIEW_FILES) &: $(LANE_ROUTE_RESULTS)/6_final.odb $(LANE_ROUTE_RESULTS)/6_final.spef \
 		$(LANE_ROUTE_RESULTS)/6_final.gds flow/common/abstract.tcl
 	@mkdir -p $(LANE_ROUTE_VIEWS)
 	cp $(LANE_ROUTE_RESULTS)/6_final.gds $(LANE_ROUTE_VIEWS)/vpu_lane.gds
 	for corner in $(LANE_CORNERS); do \
-	  $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	    DESIGN_CONFIG=$(CURDIR)/flow/vpu_lane/config.mk WORK_HOME=$(abspath $(LANE_HOME)) \
-	    NUM_CORES=$(NUM_CORES) CORNER=$$corner VPU_VIEWS=$(abspath $(LANE_ROUTE_VIEWS)) \
-	    VPU_VIEW_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_$$corner \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl run || exit 1; \
+	  $(lane_view_session) CORNER=$$corner VPU_VIEWS=$(abspath $(LANE_ROUTE_VIEWS)) VPU_VIEW_IDEAL=1 \
+	    RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+$(LANE_TIMED_VIEW_FILES) &: $(LANE_ROUTE_RESULTS)/6_final.odb $(LANE_ROUTE_RESULTS)/6_final.spef \
+		flow/common/abstract.tcl
+	@mkdir -p $(LANE_TIMED_VIEWS)
+	for corner in $(LANE_CORNERS); do \
+	  $(lane_view_session) CORNER=$$corner VPU_VIEWS=$(abspath $(LANE_TIMED_VIEWS)) \
+	    RUN_LOG_NAME_STEM=abstract_timed_$$corner run || exit 1; \
 	done
 
 # top through the tree, routing and GDS, on the routed lane's views
@@ -425,16 +441,24 @@ HELD_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.l
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
 held_def = $(PYTHON) flow/scripts/held_def.py
 top_held_orfs = $(top_route_orfs) FLOW_VARIANT=$(1) NUM_CORES=$(ECO2_CORES) \
-	TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(VPU_INPUTS)/vpu_lane_TC.lib'
+	TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(VPU_INPUTS)/vpu_lane_TC.lib' $(HELD_LIBS_$(1))
+# a round on the lane's timed views
+held_timed_libs = WC_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(LANE_TIMED_VIEWS)/vpu_lane_WC.lib' \
+	BC_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(LANE_TIMED_VIEWS)/vpu_lane_BC.lib' \
+	TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(LANE_TIMED_VIEWS)/vpu_lane_TC.lib' \
+	ADDITIONAL_LIBS='$(LANE_TIMED_VIEWS)/vpu_lane_$$(CORNER).lib'
 top_held_run = $(call top_held_orfs,$(1)) RUN_LOG_NAME_STEM=$(2) RUN_SCRIPT=$(CURDIR)/flow/vpu_top/$(3) run
 HELD_SCRIPTS = flow/vpu_top/held_eco.tcl flow/vpu_top/held_route.tcl flow/vpu_top/held_reroute.tcl \
-	flow/vpu_top/held_apply.tcl flow/scripts/held_def.py flow/common/corner_report.tcl \
+	flow/vpu_top/held_apply.tcl flow/scripts/held_def.py flow/scripts/lift_guides.py flow/common/corner_report.tcl \
 	flow/sdc/vpu_top.func.sdc flow/vpu_top/config.mk
 
-# top_held_repair OUT IN [SETTINGS]: the repair above from variant IN's
-# final database into variant OUT, with SETTINGS for its edit session
+# top_held_repair OUT IN [SETTINGS] [LIFT]: the repair above from variant
+# IN's final database into variant OUT, with SETTINGS for its edit session;
+# with LIFT, the trunk nets' guides are lifted onto M6 and M7 away from
+# their pins (lift_guides.py) before the whole route
 define top_held_repair
-$(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.gds $(HELD_SCRIPTS)
+$(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.gds $(HELD_SCRIPTS) \
+		$(if $(HELD_LIBS_$(1)),$(LANE_TIMED_VIEW_FILES))
 	@mkdir -p $(TOP_HOME)/results/asap7/vpu_top/$(1)
 	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.odb $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_in.odb
 	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.spef $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_in.spef
@@ -451,6 +475,10 @@ $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vp
 	$$(held_def) guides $$(foreach lef,$$(HELD_LEFS),--lef $$(lef)) \
 	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_spliced.def \
 	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_unrouted.def $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_guides.txt
+	$(if $(4),mv $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_guides.txt $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_guides_held.txt)
+	$(if $(4),$(PYTHON) flow/scripts/lift_guides.py --lef $(word 1,$(HELD_LEFS)) --layers M6 M7 \
+	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_guides_held.txt $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_trunk.txt \
+	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_guides.txt)
 	$$(call top_held_run,$(1),6_2_eco_reroute,held_reroute.tcl)
 	$$(call top_held_run,$(1),6_2_eco_apply,held_apply.tcl)
 	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.sdc $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_1_fill.sdc
@@ -470,13 +498,26 @@ endef
 # route gave, and the second round's of a port net's new hold buffer 8 ps
 # more (-0.2 ps at BC from 8 ps of margin), so the third round repairs
 # hold with 12 ps of margin.
-.PHONY: top-eco2 top-eco3 top-eco4
+#
+# The fourth round (eco5) times the lanes through their timed views, and
+# asks 15 ps more hold at the lanes' inputs, which flat timing read that
+# much worse than the views (VPU_ECO2_LANE_HOLD_EXTRA); it moves the scale
+# file's gate onto the nearer buffer of its level of the tree (613.8 ps of
+# insertion at SS on eco4, 595 ps allowed; VPU_ECO2_GATE_CLOCK), and lifts
+# the trunk nets' guides onto M6 and M7 away from their pins, where eco4
+# left 65 trunk segments on M4 and M5 (VPU_ECO2_TRUNK_FILE).
+.PHONY: top-eco2 top-eco3 top-eco4 top-eco5
 top-eco2: $(TOP_HOME)/results/asap7/vpu_top/eco2/6_final.gds
 top-eco3: $(TOP_HOME)/results/asap7/vpu_top/eco3/6_final.gds
 top-eco4: $(TOP_HOME)/results/asap7/vpu_top/eco4/6_final.gds
+top-eco5: $(TOP_HOME)/results/asap7/vpu_top/eco5/6_final.gds
+HELD_LIBS_eco5 = $(held_timed_libs)
 $(eval $(call top_held_repair,eco2,eco))
 $(eval $(call top_held_repair,eco3,eco2))
 $(eval $(call top_held_repair,eco4,eco3,VPU_ECO2_HOLD_MARGIN=12))
+$(eval $(call top_held_repair,eco5,eco4,VPU_ECO2_HOLD_MARGIN=12 VPU_ECO2_LANE_HOLD_EXTRA=15 \
+	VPU_ECO2_GATE_CLOCK='u_scale_file.u_gate.u_icg/CLK clknet_1_1_0_vpu_clock_gates_0_0_out' \
+	VPU_ECO2_TRUNK_FILE=$(TOP_HOME)/results/asap7/vpu_top/eco5/6_2_eco_trunk.txt,lift))
 
 # views for chip integration, from each level's final database
 # LANE_HOME and TOP_HOME may name read-only folders: the sessions log
@@ -492,4 +533,5 @@ views-lane: $(RULES)
 
 views-top: $(RULES)
 	LANE_FINAL_ODB=$(abspath $(LANE_HOME))/results/asap7/vpu_lane/base/6_final.odb VPU_TOP_STAGE=$(TOP_STAGE) \
+	  LANE_TIMED_VIEWS=$(abspath $(LANE_TIMED_VIEWS)) \
 	  flow/common/views.sh vpu_top $(TOP_HOME) $(VIEWS)/vpu_top

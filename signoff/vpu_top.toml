@@ -12,6 +12,10 @@ patience = 3
 [vars]
 top_home = "build/vpu_top_route"
 lane_home = "build/vpu_lane_route"
+# the lane's timing views with its clock propagated, so that each arc counts
+# the lane's own tree (make lane-route-views); CI's early run names the
+# placed lane's
+lane_timed = "build/vpu_lane_route/views_timed"
 top_stage = "eco4"
 
 [files]
@@ -35,7 +39,7 @@ model = ["rtl/sram/fakeregfile_64x64.sv"]
 name = "vpu_lane"
 lef = "$lane_home/views/vpu_lane.lef"
 gds = "$lane_home/views/vpu_lane.gds"
-lib = { slow = "$lane_home/views/vpu_lane_WC.lib", typical = "$lane_home/views/vpu_lane_TC.lib", fast = "$lane_home/views/vpu_lane_BC.lib" }
+lib = { slow = "$lane_timed/vpu_lane_WC.lib", typical = "$lane_timed/vpu_lane_TC.lib", fast = "$lane_timed/vpu_lane_BC.lib" }
 
 [[crossing]]
 scheme = "synchroniser"

@@ -14,6 +14,19 @@ if {[file exists $::env(RESULTS_DIR)/$::env(VPU_VIEW_SOURCE).spef]} {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
+# The level's tree is built, so its clocks are propagated: every arc and
+# check of the model then counts the latency from the clock pin to the
+# registers, as the level that reads the view propagates its own clock to
+# that pin and no further. With ideal clocks, write_timing_model leaves the
+# tree out of every arc and gives it only as min_clock_tree_path and
+# max_clock_tree_path, which OpenSTA does not add to a propagated clock: the
+# lane's clk to scan_out[1] read 46 ps at BC instead of 160 ps, and the
+# top's clk to st_valid 201 ps at WC against an insertion of about 600 ps.
+# VPU_VIEW_IDEAL keeps the ideal model for the lane views that the top's
+# flow has read since milestone 2, so that its stages do not change.
+if {![info exists ::env(VPU_VIEW_IDEAL)]} {
+  set_propagated_clock [all_clocks]
+}
 
 set name $::env(DESIGN_NAME)
 write_timing_model -library_name ${name}_$::env(CORNER) $::env(VPU_VIEWS)/${name}_$::env(CORNER).lib

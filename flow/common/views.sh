@@ -42,13 +42,25 @@ if grep -Eq '^set_driving_cell .*\[all_inputs\]$' "$sdc"; then
   exit 1
 fi
 
+# The top reads the lane through the lane's timed views (written with its
+# clock propagated, LANE_TIMED_VIEWS), so that the top's arcs through a
+# lane count the lane's own tree.
+lane_libs=()
+if [ "$level" = vpu_top ]; then
+  timed=$(realpath "${LANE_TIMED_VIEWS:?}")
+  for corner in WC TC BC; do
+    [ -s "$timed/vpu_lane_$corner.lib" ] || { echo "views: no timed lane view $timed/vpu_lane_$corner.lib"; exit 1; }
+  done
+  lane_libs=("ADDITIONAL_LIBS=$timed/vpu_lane_\$(CORNER).lib")
+fi
+
 # one session a corner
 session() {
   make --no-print-directory -C "$flow_home" \
     DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$home" \
     LOG_DIR="$out/logs" REPORTS_DIR="$out/logs" OBJECTS_DIR="$out/logs" \
     NUM_CORES="${NUM_CORES:-1}" FLOW_VARIANT=$stage VPU_VIEWS="$out" VPU_VIEW_SOURCE=6_final \
-    VPU_SDC="$sdc" "$@" run
+    VPU_SDC="$sdc" "${lane_libs[@]}" "$@" run
 }
 for corner in WC TC BC; do
   session CORNER=$corner RUN_LOG_NAME_STEM=views_$corner \

@@ -25,9 +25,10 @@ source $::env(LAYER_PARASITICS_FILE)
 # block, as in the first repair (EST-0027 without the estimate)
 remove_fillers
 estimate_parasitics -placement
+set ::vpu_spef $::env(RESULTS_DIR)/6_2_eco_in.spef
 proc vpu_read_parasitics {} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_2_eco_in.spef
+    read_spef -corner $corner $::vpu_spef
   }
 }
 vpu_read_parasitics
@@ -84,6 +85,60 @@ foreach net [$block getNets] {
 # of wire each way, put the scale file at 638.6 ps and its hold at BC at
 # -14.8 ps, so that edit is not made.
 replace_cell vpu_clock_delay_10 BUFx3_ASAP7_75t_L
+# A gate's clock pin may also be moved to another net of the tree
+# (VPU_ECO2_GATE_CLOCK: the pin and the net). On the second repair's third
+# round the scale file's gate took its clock from a buffer 80 um west
+# (clkbuf_1_0_0_vpu_clock_gates_0_0_out) and reached its latest register at
+# 613.8 ps at SS; the other buffer of that level stands 16 um from the gate.
+# Both nets lose their wires and are routed again, and their SPEF entries
+# are left out, so that both are timed on estimates until then.
+if {[info exists ::env(VPU_ECO2_GATE_CLOCK)] && $::env(VPU_ECO2_GATE_CLOCK) ne ""} {
+  lassign $::env(VPU_ECO2_GATE_CLOCK) gate_pin gate_net
+  set term [$block findITerm $gate_pin]
+  set to_net [$block findNet $gate_net]
+  if {$term eq "NULL" || $to_net eq "NULL"} {
+    utl::error FLW 970 "VPU_ECO2_GATE_CLOCK names no pin $gate_pin or no net $gate_net"
+  }
+  set from_net [$term getNet]
+  if {$from_net eq "NULL" || $from_net eq $to_net || [$to_net getSigType] ne "CLOCK"} {
+    utl::error FLW 971 "$gate_pin cannot move from its net to the clock net $gate_net"
+  }
+  set moved_nets [list [$from_net getName] [$to_net getName]]
+  $term disconnect
+  $term connect $to_net
+  foreach net [list $from_net $to_net] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  # the SPEF without the two nets: its name map gives each net a number
+  set in [open $::env(RESULTS_DIR)/6_2_eco_in.spef r]
+  set ::vpu_spef $::env(RESULTS_DIR)/6_2_eco_in_gate.spef
+  set out [open $::vpu_spef w]
+  set plain [lmap name $moved_nets {string map {\\ ""} $name}]
+  set ids {}
+  set skip 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set skip [expr {[lindex $line 1] in $ids}]
+      incr dropped $skip
+    } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name] && [string map {\\ ""} $name] in $plain} {
+      lappend ids $id
+    }
+    if {!$skip} {
+      puts $out $line
+    } elseif {[string match {\*END*} $line]} {
+      set skip 0
+    }
+  }
+  close $in
+  close $out
+  if {$dropped != 2} {
+    utl::error FLW 972 "$dropped of the 2 nets [join $moved_nets] found in the SPEF"
+  }
+  utl::info FLW 973 "$gate_pin moved from [lindex $moved_nets 0] to [lindex $moved_nets 1]"
+}
 estimate_parasitics -placement
 vpu_read_parasitics
 vpu_state "after the clock edit"
@@ -225,6 +280,22 @@ vpu_state "after repair_design"
 # 4. hold, with a small margin: every changed net is routed by itself
 # among held wires, so its delay is known to within the difference of the
 # estimate and the routed wire of a few short nets
+# Flat timing of the whole unit read hold into a lane's scan inputs up to
+# 15 ps worse than the lane's Liberty view (scan_in[15] into lane 0:
+# -1.2 ps at FF flat, +13.5 ps on the view), since the view is written
+# with an ideal edge at the lane's clock pin, where the top's tree gives
+# about 38 ps of slew at FF. VPU_ECO2_LANE_HOLD_EXTRA adds that much hold
+# uncertainty at the lanes' clock pins in this session only, so that the
+# repair leaves the margin at the lanes' inputs too.
+if {[info exists ::env(VPU_ECO2_LANE_HOLD_EXTRA)] && $::env(VPU_ECO2_LANE_HOLD_EXTRA) > 0} {
+  set lane_pins [get_pins -of_objects [get_cells -filter "ref_name==vpu_lane" *] -filter "name==clk"]
+  if {[llength $lane_pins] == 0} {
+    utl::error FLW 974 "no lane clock pins for VPU_ECO2_LANE_HOLD_EXTRA"
+  }
+  set_clock_uncertainty -hold [expr {8 + $::env(VPU_ECO2_LANE_HOLD_EXTRA)}] $lane_pins
+  utl::info FLW 975 "hold uncertainty at [llength $lane_pins] lane clock pins raised by $::env(VPU_ECO2_LANE_HOLD_EXTRA) ps"
+  vpu_state "with the lanes' extra hold uncertainty"
+}
 repair_timing -hold -hold_margin $::env(VPU_ECO2_HOLD_MARGIN) -verbose
 # New hold buffers on input port nets go to their port buffers, as in the
 # flow (vpu_port_hold_buffers); the ones that the earlier stages placed and
@@ -335,3 +406,49 @@ foreach inst $changed {
 close $out
 write_db $::env(RESULTS_DIR)/6_2_eco_edit.odb
 write_def $::env(RESULTS_DIR)/6_2_eco_edit.def
+
+# Trunk nets and their pins, for lift_guides.py (VPU_ECO2_TRUNK_FILE): a
+# trunk net is a clock net whose loads are all buffers or inverters, as in
+# the rule report, and the specification puts its wire on M6 and M7.
+if {[info exists ::env(VPU_ECO2_TRUNK_FILE)] && $::env(VPU_ECO2_TRUNK_FILE) ne ""} {
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    utl::error FLW 976 "no gcell grid for the trunk list"
+  }
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [$block getDieArea]
+  set out [open $::env(VPU_ECO2_TRUNK_FILE) w]
+  puts $out [format "grid %d %d %d %d %d %d %d %d" [lindex $xs 0] [expr {[lindex $xs 1] - [lindex $xs 0]}] \
+    [llength $xs] [$die xMax] [lindex $ys 0] [expr {[lindex $ys 1] - [lindex $ys 0]}] [llength $ys] [$die yMax]]
+  set trunks 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set trunk 1
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] || [[$term getMTerm] getSigType] eq "CLOCK"} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[[$term getInst] getMaster] getName]]} {
+          set trunk 0
+          break
+        }
+      }
+    }
+    if {!$trunk} {
+      continue
+    }
+    incr trunks
+    puts $out "net [$net getName]"
+    foreach term [$net getITerms] {
+      set box [$term getBBox]
+      puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    foreach term [$net getBTerms] {
+      set box [$term getBBox]
+      puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  close $out
+  utl::info FLW 979 "$trunks trunk nets listed in $::env(VPU_ECO2_TRUNK_FILE)"
+}
