@@ -454,8 +454,8 @@ HELD_SCRIPTS = flow/vpu_top/held_eco.tcl flow/vpu_top/held_route.tcl flow/vpu_to
 
 # top_held_repair OUT IN [SETTINGS] [LIFT]: the repair above from variant
 # IN's final database into variant OUT, with SETTINGS for its edit session;
-# with LIFT, the trunk nets' guides are lifted onto M6 and M7 away from
-# their pins (lift_guides.py) before the whole route
+# with LIFT, the options of lift_guides.py, the trunk nets' guides are
+# lifted onto M6 and M7 away from their pins before the whole route
 define top_held_repair
 $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.gds $(HELD_SCRIPTS) \
 		$(if $(HELD_LIBS_$(1)),$(LANE_TIMED_VIEW_FILES))
@@ -476,7 +476,7 @@ $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vp
 	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_spliced.def \
 	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_unrouted.def $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_guides.txt
 	$(if $(4),mv $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_guides.txt $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_guides_held.txt)
-	$(if $(4),$(PYTHON) flow/scripts/lift_guides.py --lef $(word 1,$(HELD_LEFS)) --layers M6 M7 \
+	$(if $(4),$(PYTHON) flow/scripts/lift_guides.py --lef $(word 1,$(HELD_LEFS)) --layers M6 M7 $(4) \
 	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_guides_held.txt $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_trunk.txt \
 	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_guides.txt)
 	$$(call top_held_run,$(1),6_2_eco_reroute,held_reroute.tcl)
@@ -517,7 +517,15 @@ $(eval $(call top_held_repair,eco3,eco2))
 $(eval $(call top_held_repair,eco4,eco3,VPU_ECO2_HOLD_MARGIN=12))
 $(eval $(call top_held_repair,eco5,eco4,VPU_ECO2_HOLD_MARGIN=12 VPU_ECO2_LANE_HOLD_EXTRA=15 \
 	VPU_ECO2_GATE_CLOCK='u_scale_file.u_gate.u_icg/CLK clknet_1_1_0_vpu_clock_gates_0_0_out' \
-	VPU_ECO2_TRUNK_FILE=$(TOP_HOME)/results/asap7/vpu_top/eco5/6_2_eco_trunk.txt,lift))
+	VPU_ECO2_TRUNK_FILE=$(TOP_HOME)/results/asap7/vpu_top/eco5/6_2_eco_trunk.txt,--zone 2))
+# The fifth round (eco6) lifts the trunk again with one gcell around each
+# pin: with two, eco5 left two stubs on M4 of 5.4 and 5.1 um, beside
+# BUFx24 pins, against 5 um allowed.
+.PHONY: top-eco6
+top-eco6: $(TOP_HOME)/results/asap7/vpu_top/eco6/6_final.gds
+HELD_LIBS_eco6 = $(held_timed_libs)
+$(eval $(call top_held_repair,eco6,eco5,VPU_ECO2_HOLD_MARGIN=12 VPU_ECO2_LANE_HOLD_EXTRA=15 \
+	VPU_ECO2_TRUNK_FILE=$(TOP_HOME)/results/asap7/vpu_top/eco6/6_2_eco_trunk.txt,--zone 1))
 
 # views for chip integration, from each level's final database
 # LANE_HOME and TOP_HOME may name read-only folders: the sessions log
