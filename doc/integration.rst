@@ -43,15 +43,34 @@ Each timing model is written in a session of its own corner, from the
 ``clk``, because a driving cell there is counted into every arc. The typical
 set of the kit is NLDM only, which the TT models use.
 
+Each model is written with the level's clock propagated, so that every arc
+and check counts the level's own tree from its ``clk`` pin: a tool that
+propagates the core's clock to the unit's ``clk`` pin reads the unit's
+ports at their true times without further latency. The models also carry
+``min_clock_tree_path`` and ``max_clock_tree_path`` under ``clk``, which
+write_timing_model adds; OpenSTA does not add them to a propagated clock,
+and a tool that does would count the tree twice. The edge at ``clk`` is
+ideal when the model is written: flat timing of the whole unit read hold
+into a lane's scan inputs up to 15 ps worse than the lane's model, where
+the top's tree gives about 38 ps of slew at the lane's ``clk`` at FF
+(run m3-top-eco5).
+
+Until run m3-top-eco5 the models were written with ideal clocks, which
+leaves the tree out of every arc (the top's ``clk`` to ``st_valid`` read
+201 ps at SS, against an insertion of about 600 ps). The top's flow up to
+the second repair's third round still reads the lane through such views
+(``build/vpu_lane_route/views``); the fourth round, sign-off and ``make
+views`` read the timed ones (``build/vpu_lane_route/views_timed``).
+
 The kit's extraction rules hold one corner, so a single SPEF serves every
 corner. Separate SPEF files per corner are not written yet.
 
 The register file has a typical view only, so every Liberty arc through a
 bank, and the lane's power, are estimates.
 
-The views under ``views/`` were written from the routed lane and the routed
-top of run m2-top-route (try 14, commit b941c6c), and will be written again
-from the final build.
+The views under ``views/`` were written from the routed lane of run
+m3-lane-route and the routed top of run m3-top-eco5 (the fourth round of
+the second repair), each with its clock propagated.
 
 Placing the unit
 ----------------
@@ -128,15 +147,15 @@ the 100 ps across the hierarchy: its link flops should be clocked within
 37.5 ps of that mean, so that the two ends of every link path are at most
 100 ps apart. The issue stage has the same budget on the operation link.
 
-On the routed top of run m3-top-eco2-reroute (try 17 after its second
-post-route repair), flat timing at SS gave 613.8 ps from the ``clk`` pin to
-the latest flop, the scale file's, with the lane clock pins reached at up
-to 381.9 ps, and ``cfg_clk`` reached its flops at 551.3 ps. The skew across
-the hierarchy was 97.1 ps at SS and 84.2 ps at FF. The first figure is
-over the 595 ps limit, so the core's tree must allow for it until the unit
-meets it. The port budgets count from the mean arrival at the port
-registers, which sign-off measured at 510.1 ps at SS on that layout,
-with the registers within 37.3 ps of it.
+On the routed top of run m3-top-eco5 (try 17 after the fourth round of
+its second post-route repair), flat timing at SS gave 590.2 ps from the
+``clk`` pin to the latest flop, one of lane 4's, and 520.6 ps to the
+earliest, with the lane clock pins reached at 368.3 to 382.3 ps, and
+``cfg_clk`` reached its flops at up to 547.2 ps. The skew across the
+hierarchy was 69.6 ps at SS and 57.2 ps at FF. The port budgets count from
+the mean arrival at the port registers, which sign-off measured on that
+layout at 509.0 ps at SS (400.0 ps at TT, 335.8 ps at FF), with the
+registers within 33.6 ps of it; for ``cfg_clk``, 510.2 ps within 1.6 ps.
 
 ``cfg_clk`` is made inside the unit by a clock gate on ``clk`` and has no
 port. It rises at every second rising edge of ``clk``, at the end of each
@@ -207,8 +226,8 @@ to the M9 pins is outside this limit. For IR analysis every SRAM counts
 2 mW, 64 mW for the 32 SRAMs.
 
 The worst static drop of the full sign-off runs is given below (lane from
-run m3-lane-route, top from run m3-top-eco2-reroute, try 17 after its
-second post-route repair). Each level is within its share, and the sum is within
+run m3-lane-route, top from run m3-top-eco5, try 17 after the fourth
+round of its second post-route repair). Each level is within its share, and the sum is within
 the 3% target.
 
 =========  ==========  ==========  ===============

@@ -24,7 +24,7 @@ m2-top-route-4,vpu_top,4_cts,-175,,-224,,,,,RSZ-0060 at 6090 then 2300 hold buff
 m2-top-route-5,vpu_top,5_1_grt,,,,,,,,DRT-0073 no access point on lane pins (bloated abstract)
 m2-top-route-6,vpu_top,5_1_grt,-158,,-140,476,,,,overflow at the south lanes' edge under port buffers; edge rows removed
 m2-top-route-7,vpu_top,5_1_grt,,,,457,,,,457 congested gcells after 30 iterations on load/store wires over the lanes' M6 straps; global route allowed to end congested
-m2-top-route-8,vpu_top,5_1_grt,-153,,-168,792,,,,slacks from the tree stage (flow report, WC and BC together); GRT-0232 after the stage's repair; lane M6 obstructions moved to the top
+m2-top-route-8,vpu_top,5_1_grt,-153,,-168,792,,,,"slacks from the tree stage (flow report, WC and BC together); GRT-0232 after the stage's repair; lane M6 obstructions moved to the top"
 m2-top-route-9,vpu_top,5_1_grt,,,,,,,,DPL-0036 on a long-wire buffer over a lane; hold repair 2092 buffers in 620 rounds stuck at -144.7 ps; stage repair skipped
 m2-top-route-10,vpu_top,5_2_route,-54,-10344,-67,1218,,,,slacks WC only at the tree stage on placement parasitics; 38720 logic cells; detailed route stopped unfinished at landing
 m2-top-route-11,vpu_top,5_2_route,0,0,-44,0,293,45619,40375,channels plain and ports unbuffered (commit c118755); one-corner slacks at global route on placement parasitics (hold -43.7 ps BC); 14110 hold buffers; detailed route stopped after 7 passes at 293 violations (M6 shorts of data via stacks over the lanes)
@@ -52,7 +52,7 @@ m3-top-route-17,vpu_top,4_1_cts,,,,,,,,commit ad66f1c; database equal to try 16'
 m3-top-route-17,vpu_top,5_1_grt,,,,0,,,,trunk guides on M6 for 5 nets (vpu_clock_spine_1 and vpu_clock_quarter_0 had M4 and M5 guides in try 16)
 m3-top-route-17,vpu_top,5_2_route,,,,,0,,,seven passes: 10263 1028 547 11 4 4 0 in 77 min
 m3-top-route-17,vpu_top,6_0_eco,,,,0,0,,,commit 7cf21f0 script; setup pass at WC -45.8 to +6.2 ps on placement estimates and 14 slew buffers; hold pass at BC 1091 buffers and 2204 cells moved; full global route (no overflow) and detailed route 10183 1190 594 10 1 1 0 in 73 min
-m3-top-route-17,vpu_top,6_final,-28.2,-898,-23.8,0,0,5120,,sign-off --record at commit 520961b: SIGNOFF OPEN, 28 passed, open slack and electrical; slew 8 pins at SS; ir 1.89% VDD 1.62% VSS; drc pass; flat insertion 618.0 ps; flat skew 105.8 ps SS; 74 trunk segments below M6
+m3-top-route-17,vpu_top,6_final,-28.2,-898,-23.8,0,0,5120,,"sign-off --record at commit 520961b: SIGNOFF OPEN, 28 passed, open slack and electrical; slew 8 pins at SS; ir 1.89% VDD 1.62% VSS; drc pass; flat insertion 618.0 ps; flat skew 105.8 ps SS; 74 trunk segments below M6"
 m3-top-eco2,vpu_top,6_2_eco,,,,,0,,,"scripts of commit 01fba6a; edits at WC and BC in one session: hold11847 HB4xp67 to BUFx2, place5253 BUFx5 to BUFx12f, _24999_ INVx1 to INVx4, 26 resized and 16 buffers for slew, 100 hold buffers; 578 nets routed among held wires: 2820 192 111 6 4 4 0 in 13 min"
 m3-top-eco2,vpu_top,6_final,0.13,,4.2,,199,5131,,"sign-off --record at commit 7e7b89f: SIGNOFF FAIL, routing and drc; 199 corner-spacing markers (39 M2, 160 M3), each between a routed net and a held wire; slack, electrical and clocks pass; not kept"
 m3-top-eco2,vpu_top,6_2_eco_rounds,,,,,,,,"commit e1ab58e: whole-block rule check and held partners routed again: round 1 193 markers with a routed net, round 2 206; stopped; top back to the first repair at 19e726b"
@@ -66,3 +66,8 @@ m3-top-eco2-reroute,vpu_top,6_final_r2,31.5,,-0.155,,0,,,"sign-off -D top_stage=
 m3-top-eco2-reroute,vpu_top,6_2_eco_r3,35.6,,7.2,,0,,,"round 3 (make top-eco4, commit c173349) from round 2, hold margin 12 ps: 336 cells, 670 nets; held route 3644 342 175 21 12 12 5 5 5 5 (left to the next step); whole block 8500 584 228 3 0 in 40.2 min; flow corners setup +35.6 WC, hold +17.1 TC, +7.2 BC"
 m3-top-eco2-reroute,vpu_top,6_final,35.6,,7.2,,0,5175,,"sign-off --record at commit 71700e0 (default database eco4): SIGNOFF PASS vpu_top: 30 passed; setup +35.6 ps at SS, hold +7.2 ps at FF, +17.1 TT, +26.0 SS, same in shift; ir 1.89% VDD 1.62% VSS; power 270.1 mW"
 m3-top-eco2-reroute,vpu_top,checks,16.0,,-1.2,,,,,"make checks CHECKS=build/checks_eco4: flat func setup +16.0 SS, hold +1.3 FF; shift FF hold -1.2 (scan_in[15] into lane 0); insertion 613.8 ps SS (fail), skew 97.1 SS and 84.2 FF (pass), cfg_clk 551.3; rules_top 65 trunk segments below M6 (701.8 um); vt, scan, xcheck, read_schedule pass"
+m3-top-eco5,vpu_top,views_timed,35.6,,7.2,,,,,"sign-off --only timing of eco4 with the lane's views written with its clock propagated (scratch copy): slack, electrical, parasitics and corners pass, worst slacks equal to those on the ideal views; scan_in[15] into lane 0 +13.5 ps at FF on the timed view (+120.8 on the ideal one), -1.2 ps flat"
+m3-top-eco5,vpu_top,6_2_eco,28.6,,5.4,,0,,,"round 4 (make top-eco5, scripts of 7f090c2) from eco4 on the timed lane views: scale file's gate onto clknet_1_1_0_vpu_clock_gates_0_0_out, 15 ps more hold at the lane clock pins, trunk guides lifted onto M6/M7; 306 cells, 610 nets; held route 3876 to 18; whole block 8420 657 252 1 0 in 37.7 min; flow corners setup +28.6 WC, hold +31.0 WC +16.0 TC +5.4 BC"
+m3-top-eco5,vpu_top,6_final,28.6,,5.4,,0,5205.5,,"sign-off -D top_stage=eco5 at 8a0e4c5: SIGNOFF PASS vpu_top: 31 passed; setup +28.6 ps SS; hold +5.4 FF, +16.0 TT, +31.0 SS, same in shift; ir 1.89% VDD 1.62% VSS; 270.1 mW"
+m3-top-eco5,vpu_top,checks,16.0,,5.4,,,,,"make checks TOP_STAGE=eco5 CHECKS=build/checks_eco5: flat func and shift pass (setup +16.0 SS, hold +5.4 FF); insertion 590.2 ps SS (pass), skew 69.6 SS and 57.2 FF (pass), cfg_clk 547.2; rules_top 2 trunk segments below M6 (10.5 um, M4 stubs of 5.4 and 5.1 um beside BUFx24 pins); vt, scan, xcheck, read_schedule pass"
+m3-top-eco5,vpu_top,6_final,28.6,,5.4,,0,5205.5,,"sign-off --record at commit 88005e7 (default database eco5): SIGNOFF PASS vpu_top: 30 passed; figures as without --record"

@@ -12,8 +12,8 @@ macros each, and the top `vpu_top`.
 
 <img src="doc/figures/vpu_top_routed.png" width="520" alt="routed vpu_top, two rows of four lanes on a spine">
 
-`vpu_top` routed and repaired (run m3-top-eco2-reroute, try 17 after the
-second post-route repair), drawn from its GDS with the lanes' own layout: eight lanes in two rows on the spine
+`vpu_top` routed and repaired (run m3-top-eco5, try 17 after the fourth
+round of the second post-route repair), drawn from its GDS with the lanes' own layout: eight lanes in two rows on the spine
 that holds the column stages, with the queue, sequencer, registers and
 AXI4-Lite port in the west column. The channels between lanes carry wires
 only.
@@ -23,38 +23,38 @@ only.
 The lane's figures come from run m3-lane-route, built at commit `bbaca3a`
 and signed off again at `b220b41` and at `520961b`. The top's come from
 try 17 of run m3-top-route-17 (built at `ad66f1c`, first post-route repair
-at `7cf21f0`) after three rounds of the second post-route repair of run
-m3-top-eco2-reroute (`make top-eco2`, `top-eco3` and `top-eco4`, scripts of
-commit `c173349`), signed off with `--record` at `71700e0`. The own checks
-ran on the same files. Both levels are signed off (`SIGNOFF PASS`); the top
-still misses three of the project's own targets: insertion delay, trunk
-wire below M6, and flat hold in shift at FF by 1.2 ps on one path into a
-lane.
+at `7cf21f0`) after four rounds of the second post-route repair: three of
+run m3-top-eco2-reroute (`make top-eco2`, `top-eco3` and `top-eco4`,
+scripts of commit `c173349`) and one of run m3-top-eco5 (`make top-eco5`,
+scripts of commit `7f090c2`), signed off with `--record` at `88005e7`. The
+own checks ran on the same files. Both levels are signed off (`SIGNOFF
+PASS`); the top still misses one of the project's own targets: two clock
+trunk stubs on M4 of 5.4 and 5.1 um, against 5 um allowed below M6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | clock at SS, lane | 1.25 ns, setup met | +16.0 ps at sign-off, 5% OCV, 40 ps uncertainty | m3-lane-route |
 | hold, lane | met at SS and FF | +7.4 ps at sign-off; flat run +7.4 ps at FF | m3-lane-route |
-| clock at SS, top | 1.25 ns, setup met | +35.6 ps at sign-off after the second repair; -28.2 ps after the first, -52.3 ps before it | m3-top-eco2-reroute |
-| hold, top | met at SS and FF | +7.2 ps at FF, +17.1 ps at TT, +26.0 ps at SS at sign-off, the same in shift; -23.8 ps at FF after the first repair | m3-top-eco2-reroute |
+| clock at SS, top | 1.25 ns, setup met | +28.6 ps at sign-off after the second repair; -28.2 ps after the first, -52.3 ps before it; flat +16.0 ps (inside a lane) | m3-top-eco5 |
+| hold, top | met at SS and FF | +5.4 ps at FF, +16.0 ps at TT, +31.0 ps at SS at sign-off, the same in shift; flat +5.4 ps at FF in func and shift; -23.8 ps at FF after the first repair | m3-top-eco5 |
 | FP8 MACs per lane cycle | at least 8 | 8.0 | bench `+test=workload` |
 | BF16 MACs per lane cycle | at least 4 | 4.0 | bench `+test=workload` |
 | accumulator read to write-back | at most 8 cycles | 7, lane assertion in every bench run | bench |
 | lane count N | 6 to 8, nearest 169,000 placed | 8 (8 x 16,322 + 29,788 = 160,364 at first placement) | m1-top-place |
-| SLVT share | at most 25% | 0% at both levels (LVT only) | m3-lane-route, m3-top-eco2-reroute |
-| clk insertion delay | at most 595 ps | 613.8 ps at SS: over (the scale file's gated branch; trunk to lane pin 381.9 ps) | m3-top-eco2-reroute |
-| cfg_clk insertion delay | at most 714 ps | 551.3 ps at SS | m3-top-eco2-reroute |
-| skew across the hierarchy | at most 100 ps | 97.1 ps at SS, 84.2 ps at FF | m3-top-eco2-reroute |
-| static IR drop | lane 1.0%, top 2.0% | lane passes; top 1.89% VDD, 1.62% VSS | m3-lane-route, m3-top-eco2-reroute |
-| rule report | zero of each count | lane 0 of each; top 65 trunk segments below M6 (701.8 um), 0 on reserved tracks, 0 unpadded | m3-lane-route, m3-top-eco2-reroute |
-| scan shift | every chain | lane 8 chains of 174 and 175; routed top 72 chains (828 and 829 in the top) | m3-lane-route, m3-top-eco2-reroute |
-| four-state run of the top | no control output unknown after reset | pass | `scripts/xcheck.sh`, m3-top-eco2-reroute |
-| bank read schedule | every bank read as the specification times it | pass: 557,984 reads in 12 runs, 0 errors | `scripts/read_schedule.sh`, m3-top-eco2-reroute |
+| SLVT share | at most 25% | 0% at both levels (LVT only) | m3-lane-route, m3-top-eco5 |
+| clk insertion delay | at most 595 ps | 590.2 ps at SS (a lane's register; 613.8 ps before the fourth round) | m3-top-eco5 |
+| cfg_clk insertion delay | at most 714 ps | 547.2 ps at SS | m3-top-eco5 |
+| skew across the hierarchy | at most 100 ps | 69.6 ps at SS, 57.2 ps at FF | m3-top-eco5 |
+| static IR drop | lane 1.0%, top 2.0% | lane passes; top 1.89% VDD, 1.62% VSS | m3-lane-route, m3-top-eco5 |
+| rule report | zero of each count | lane 0 of each; top 2 trunk segments below M6 (M4 stubs of 5.4 and 5.1 um beside BUFx24 pins; 65 segments, 701.8 um, before the fourth round), 0 on reserved tracks, 0 unpadded | m3-lane-route, m3-top-eco5 |
+| scan shift | every chain | lane 8 chains of 174 and 175; routed top 72 chains (828 and 829 in the top) | m3-lane-route, m3-top-eco5 |
+| four-state run of the top | no control output unknown after reset | pass | `scripts/xcheck.sh`, m3-top-eco5 |
+| bank read schedule | every bank read as the specification times it | pass: 557,984 reads in 12 runs, 0 errors | `scripts/read_schedule.sh`, m3-top-eco5 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | m3-lane-route, m3-top-route |
 | mutants caught | 85% of 30, 70% of 20 in control logic | lane 96.7% and 95.0%; top 96.7% and 70.0% (survivors listed in the records) | m3-lane-route, m3-top-route |
 | gate-level simulation | every run from random and all-ones starts | 24 of 24 at each level, on both netlists | m3-lane-route, m3-top-route |
-| outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-lane-route, m3-top-eco2-reroute |
-| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (30 checks); vpu_top: SIGNOFF PASS (30 checks) | m3-lane-route, m3-top-eco2-reroute |
+| outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-lane-route, m3-top-eco5 |
+| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (30 checks); vpu_top: SIGNOFF PASS (30 checks) | m3-lane-route, m3-top-eco5 |
 
 ## Building
 
@@ -73,9 +73,10 @@ tests that show each of the project's own checks failing on a bad input. A run o
 | Command | Result |
 |---|---|
 | `make lane-place`, `make top-place` | each level through global placement (the top on the placed lane's views) |
-| `make results` | both levels to GDS: `lane-gds`, `lane-route-views`, `top-gds` and `top-eco` on 8 threads, then `top-eco2`, `top-eco3` and `top-eco4` on 12 |
+| `make results` | both levels to GDS: `lane-gds`, `lane-route-views`, `top-gds` and `top-eco` on 8 threads, then `top-eco2` to `top-eco5` on 12 |
 | `make top-eco` | the top's first post-route repair, one corner a session, which routes the whole block again, then its final report, GDS and timing at each corner and mode (`TOP_STAGE=base` and `-D top_stage=base` select the flow's own result) |
-| `make top-eco2`, `top-eco3`, `top-eco4` | three rounds of a second post-route repair of the top, each from the result of the one before: edits in one session with WC and BC, the changed nets routed among held wires, then the whole block routed again within the gcells of that route (run m3-top-eco2-reroute); the last round is the default (`TOP_STAGE=eco` and `-D top_stage=eco` select the first repair) |
+| `make top-eco2` to `top-eco5` | four rounds of a second post-route repair of the top, each from the result of the one before: edits in one session with WC and BC, the changed nets routed among held wires, then the whole block routed again within the gcells of that route (runs m3-top-eco2-reroute and m3-top-eco5); the fourth round reads the lane's timed views, asks 15 ps more hold at the lanes' inputs, moves the scale file's gate onto the nearer buffer of its tree level and lifts the clock trunk's guides onto M6 and M7, and is the default (`TOP_STAGE=eco` and `-D top_stage=eco` select the first repair) |
+| `make top-eco6` | a fifth round from the fourth that lifts the trunk's guides with one gcell around each pin, for the two stubs that the fourth left (run m3-top-eco5) |
 | `make checks` | the project's own checks on the routed levels (logs in `build/checks`) |
 | `make signoff` | full sign-off runs of the lane, then the top |
 | `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDCs of both levels in `build/views`; LEF and Liberty are also kept under `views/` |
@@ -123,27 +124,31 @@ four-state run of the top; the lane, routed to GDS and signed off
 (`SIGNOFF PASS vpu_lane: 30 passed`), with its register files clocked with
 its registers (33.9 ps of skew inside the lane) and no trunk wire below M5;
 the top, routed to GDS and signed off (`SIGNOFF PASS vpu_top: 30 passed`,
-setup +35.6 ps at SS and hold +7.2 ps at FF); the hand-off views of both levels under `views/`, rebuilt from these
-layouts; the project's own checks, each with a test that fails on a bad
-input.
+setup +28.6 ps at SS and hold +5.4 ps at FF), which meets in flat timing
+the insertion delay (590.2 ps at SS), the skew across the hierarchy
+(69.6 ps) and hold in both modes; the hand-off views of both levels under
+`views/`, rebuilt from these layouts with each level's clock propagated;
+the project's own checks, each with a test that fails on a bad input.
 
-Open at the top, each a row in `signoff/pending` with its figure and cause,
-all three the project's own targets:
+Open at the top, a row in `signoff/pending` with its figure and cause, one
+of the project's own targets:
 
-- `clk` insertion 613.8 ps against 595 ps, set by the scale file's gated
-  branch, whose registers are clocked last (four levels of buffers behind
-  its gate where the entries' clusters have three). Tries 16 and 17 built
-  the trunk again (658.8 and 618.0 ps); a repair that took out the scale
-  file's root buffer made it worse (638.6 ps: its gate could not drive the
-  next level's wire). The skew across the hierarchy now meets its limit
-  (97.1 ps at SS), after a delay buffer of column 1 was sized.
-- Flat hold in shift at FF: -1.2 ps on one path, `scan_in[15]` through
-  lane 0's hold buffers into a scan input inside the lane; +1.3 ps in
-  func. Sign-off, which times the top on the lane's Liberty view, passes
-  it.
-- 65 trunk segments below M6, in the tree builder's inner nets of the
-  gated clusters, whose buffers stand under the spine's M6 strap pairs.
-  The spine trunk itself routes on M6 by its own guides.
+- 2 clock trunk segments below M6, 10.5 um in all: M4 stubs of 5.4 and
+  5.1 um beside BUFx24 pins, against 5 um allowed. The fourth round of the
+  second repair lifted every trunk net's route guides onto M6 and M7 away
+  from its pins, which took the count from 65 segments (701.8 um) to 2;
+  the two lie within the two gcells around a pin where the route keeps
+  its own layers. `make top-eco6` lifts with one gcell.
+
+Found and fixed in run m3-top-eco5: the timing views of both levels had
+been written with ideal clocks, which leaves each level's tree out of every
+arc (the top's `clk` to `st_valid` read 201 ps at SS against about 600 ps of
+insertion, and the lane's views hid the flat hold miss into its scan
+inputs). They are now written with the clock propagated. The top's flow up
+to the third round of the second repair still reads the lane through the
+ideal views, so that its stages stay as they were built; the fourth round,
+sign-off and `make views` read the timed ones. A next build of the top from
+its tree would best read the timed views throughout.
 
 Closed at the top in this milestone: the clock checks of sign-off (port
 skew and clock slew), the deck's M6.AUX.3 markers, buffers at every port,
@@ -153,12 +158,20 @@ report, which agrees with sign-off within 3.7 ps one corner a session (run
 m3-top-route), the static IR drop, the routing marker and the shift-mode
 hold of the AXI4-Lite inputs (run m3-top-route-16), a first post-route
 repair that routes to zero violations and the spine trunk on M6 (run
-m3-top-route-17), and, with the second repair, setup, hold and slew at
-every corner and the skew across the hierarchy (run m3-top-eco2-reroute). The second repair's first form
-routed the changed nets among held special wiring and broke corner spacing
-against it (run m3-top-eco2); it now routes the whole block again as
-regular nets within the gcells of that route, which sign-off's routing and
-rule-deck checks pass.
+m3-top-route-17), with the second repair setup, hold and slew at every
+corner and the skew across the hierarchy (run m3-top-eco2-reroute), and
+with its fourth round the insertion delay and flat hold (run
+m3-top-eco5). The second repair's first form routed the changed nets
+among held special wiring and broke corner spacing against it (run
+m3-top-eco2); it now routes the whole block again as regular nets within
+the gcells of that route, which sign-off's routing and rule-deck checks
+pass.
 
-Release 1.0 is not made: both levels are signed off, but three of the
-project's own targets are open, and the release asks that nothing is.
+Release 1.0 is not made: both levels are signed off, but one of the
+project's own targets is open, the release asks that nothing is, and the
+release run must start from a clean checkout with `build/` emptied, which
+rebuilds both levels, the first repair and the four rounds of the second:
+detailed routing of the top and of the first repair took 77 and 73 min
+(run m3-top-route-17), and the fourth round 64 min from its edit session
+to its last corner report (run m3-top-eco5), so the rebuild does not fit
+in one working session.
