@@ -71,3 +71,4 @@ m3-top-eco5,vpu_top,6_2_eco,28.6,,5.4,,0,,,"round 4 (make top-eco5, scripts of 7
 m3-top-eco5,vpu_top,6_final,28.6,,5.4,,0,5205.5,,"sign-off -D top_stage=eco5 at 8a0e4c5: SIGNOFF PASS vpu_top: 31 passed; setup +28.6 ps SS; hold +5.4 FF, +16.0 TT, +31.0 SS, same in shift; ir 1.89% VDD 1.62% VSS; 270.1 mW"
 m3-top-eco5,vpu_top,checks,16.0,,5.4,,,,,"make checks TOP_STAGE=eco5 CHECKS=build/checks_eco5: flat func and shift pass (setup +16.0 SS, hold +5.4 FF); insertion 590.2 ps SS (pass), skew 69.6 SS and 57.2 FF (pass), cfg_clk 547.2; rules_top 2 trunk segments below M6 (10.5 um, M4 stubs of 5.4 and 5.1 um beside BUFx24 pins); vt, scan, xcheck, read_schedule pass"
 m3-top-eco5,vpu_top,6_final,28.6,,5.4,,0,5205.5,,"sign-off --record at commit 88005e7 (default database eco5): SIGNOFF PASS vpu_top: 30 passed; figures as without --record"
+m3-top-eco5,vpu_lane,6_final,16.0,,7.4,,0,2095.6,,"lane sign-off --record at commit 17def13 after its views were written with the clock propagated: SIGNOFF PASS vpu_lane: 29 passed (record not applicable in a recording run); figures unchanged"

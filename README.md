@@ -21,7 +21,8 @@ only.
 ## Targets and results
 
 The lane's figures come from run m3-lane-route, built at commit `bbaca3a`
-and signed off again at `b220b41` and at `520961b`. The top's come from
+and signed off again at `b220b41`, at `520961b` and, with its views
+written with the clock propagated, with `--record` at `17def13`. The top's come from
 try 17 of run m3-top-route-17 (built at `ad66f1c`, first post-route repair
 at `7cf21f0`) after four rounds of the second post-route repair: three of
 run m3-top-eco2-reroute (`make top-eco2`, `top-eco3` and `top-eco4`,
@@ -54,7 +55,7 @@ trunk stubs on M4 of 5.4 and 5.1 um, against 5 um allowed below M6.
 | mutants caught | 85% of 30, 70% of 20 in control logic | lane 96.7% and 95.0%; top 96.7% and 70.0% (survivors listed in the records) | m3-lane-route, m3-top-route |
 | gate-level simulation | every run from random and all-ones starts | 24 of 24 at each level, on both netlists | m3-lane-route, m3-top-route |
 | outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-lane-route, m3-top-eco5 |
-| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (30 checks); vpu_top: SIGNOFF PASS (30 checks) | m3-lane-route, m3-top-eco5 |
+| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (29 checks passed in the recording run); vpu_top: SIGNOFF PASS (30 checks) | m3-lane-route, m3-top-eco5 |
 
 ## Building
 
@@ -121,7 +122,7 @@ reset; the testbench, which passes all twelve runs and the throughput
 goals, covers every line and branch, checks from which edge each port is
 quiet in a reset, and catches the sign-off mutants above their bars; the
 four-state run of the top; the lane, routed to GDS and signed off
-(`SIGNOFF PASS vpu_lane: 30 passed`), with its register files clocked with
+(`SIGNOFF PASS vpu_lane: 29 passed` with `--record`), with its register files clocked with
 its registers (33.9 ps of skew inside the lane) and no trunk wire below M5;
 the top, routed to GDS and signed off (`SIGNOFF PASS vpu_top: 30 passed`,
 setup +28.6 ps at SS and hold +5.4 ps at FF), which meets in flat timing
