@@ -5,8 +5,8 @@ design = "designs/vpu_top.json"
 # multiplied by this.
 patience = 3
 
-# the routed top after its post-route repairs: the fourth round of the
-# second repair ("eco5"; "eco" for the first repair alone, "base" for the
+# the routed top after its post-route repairs: the fifth round of the
+# second repair ("eco6"; "eco" for the first repair alone, "base" for the
 # flow's own result), on the routed lane's views; CI's early run points
 # both at the placed levels with -D
 [vars]
@@ -16,7 +16,7 @@ lane_home = "build/vpu_lane_route"
 # the lane's own tree (make lane-route-views); CI's early run names the
 # placed lane's
 lane_timed = "build/vpu_lane_route/views_timed"
-top_stage = "eco5"
+top_stage = "eco6"
 
 [files]
 synth = "$top_home/results/asap7/vpu_top/base/1_2_yosys.v"
