@@ -1,5 +1,5 @@
-m3-top-eco5: timed lane views, and a fourth round of the second repair
-=======================================================================
+m3-top-eco5: timed lane views, and a fourth and fifth round of the second repair
+=================================================================================
 
 Run m3-top-eco2-reroute left the top signed off on its third round
 (``eco4``) with three of the project's own targets missed: ``clk``
@@ -96,7 +96,7 @@ Result
   and +5.4 ps at BC. The hold repair's 12 ps of margin came out as
   5.4 ps, on ``u_scale_file.scale[3][54]`` into column 1's entry 0.
 
-Sign-off with ``-D top_stage=eco5`` at commit ``8a0e4c5``
+Sign-off with ``-D top_stage=eco5`` at commit ``7f090c2``
 (``build/signoff_eco5``): ``SIGNOFF PASS vpu_top: 31 passed``. Setup
 +28.6 ps at SS; hold +5.4 ps at FF, +16.0 ps at TT and +31.0 ps at SS,
 the same in shift; no slew or capacitance miss; routing, the rule deck,
@@ -134,7 +134,64 @@ Liberty and the top's, with the clock propagated (the top's ``clk`` to
 ``st_valid`` now 719 ps at SS); LEFs and the lane's rule report are
 unchanged.
 
-What limits the result, for the next attempt: the two stubs lie within
-the lift's zone around BUFx24 pins, which is the pin's box plus two
-gcells on each side. A fifth round (``make top-eco6``) lifts with one
-gcell.
+The two stubs lie within the lift's zone around BUFx24 pins, which is the
+pin's box plus two gcells on each side, where the route may keep its own
+layers.
+
+Fifth round (``make top-eco6``, commit ``8a0e4c5``)
+---------------------------------------------------
+
+From eco5, with the same settings but no clock edit, and the lift with
+one gcell around each pin (``--zone 1``).
+
+- Edit session: setup 28.6 ps and hold 5.4 ps before; slew repair (9
+  misses, 5 buffers); hold repair to +12.0 ps (119 endpoints, 119 hold
+  buffers). 125 cells new, 249 changed nets.
+- Held route: 554 nets, 1,521 violations down to 4 left. Lift: 171 trunk
+  nets with gcells below M6 away from their pins, 595 gcells. Whole block
+  within the held gcells: 8,174, 672, 222, 10 and 0 violations, 40.2 min.
+- Flow corner reports: func setup +32.3 ps at WC, +184.5 ps at TC,
+  +259.4 ps at BC; hold +22.7 ps at WC, +14.6 ps at TC and +4.5 ps at BC.
+- Sign-off with ``-D top_stage=eco6`` at commit ``e899667``
+  (``build/signoff_eco6``): ``SIGNOFF PASS vpu_top: 31 passed``. Setup
+  +32.3 ps at SS; hold +4.5 ps at FF, +14.6 ps at TT and +22.7 ps at SS,
+  the same in shift; static IR drop 1.89% on VDD and 1.62% on VSS;
+  270.1 mW. Port registers at a mean of 510.4 ps at SS (401.2 ps at TT,
+  336.8 ps at FF) within 33.0 ps.
+- Own checks (``make checks TOP_STAGE=eco6 CHECKS=build/checks_eco6``):
+  flat timing passes, setup +16.0 ps at SS (inside lane 7), hold +4.5 ps
+  at FF in func and +2.5 ps in shift (``ld_data[424]`` into column 2's
+  load stage), +22.7 ps at SS; ``clk`` insertion 591.0 ps at SS (lane 5's
+  register), earliest 523.1 ps, lane clock pins at 371.0 to 383.0 ps;
+  skew across the hierarchy 67.9 ps at SS and 46.1 ps at FF; ``cfg_clk``
+  546.8 ps. Rule report: 1 trunk segment below M6, 5.2 um on M4
+  (``clknet_0_column[0].u_column.entry[2].clk_entry``, at (75.81, 76.03));
+  reserved tracks and padding 0. The lane's checks, SLVT share, scan
+  shift, the four-state run and the bank read schedule pass.
+
+The one segment joins two of the net's loads, leaf buffers on one row
+5.4 um apart (pins at x = 75.834 and 81.234 um). Its guides had M4 only in
+the gcells within one of each pin (75.24 to 76.95 um and 80.37 to
+81.51 um) and M6 and M7 between, yet the router ran M4 straight across
+the gcells between, outside the net's guides: a direct M4 wire needs fewer
+vias than a climb to M6 at each end, and the detailed router leaves a
+net's guides where that is cheaper.
+
+Outcome
+-------
+
+eco6 is the top's default database (``TOP_STAGE`` and ``top_stage`` from
+commit ``ebf39f8``), and ``make results`` builds both rounds. Sign-off
+with ``--record`` at ``ebf39f8``: ``SIGNOFF PASS vpu_top: 30 passed``
+(the record check does not apply to a recording run), with the figures
+above (setup +32.3 ps at SS, hold +4.5 ps at FF).
+
+Trunk wire below M6, three attempts, each with its figure: try 17 routed
+the spine trunk by its own guides on M6 (74 segments, 709.0 um, in the
+tree builder's cluster nets); the fourth round lifted every trunk net's
+guides away from its pins with two gcells of zone (2 segments, 10.5 um,
+within the zones); the fifth with one gcell (1 segment, 5.2 um, outside
+the guides). What limits it is the detailed router, which takes guides as
+a cost and not a bound; a next attempt needs a bound on the layers of
+those nets in the detailed route, or the two leaf buffers placed so that
+no direct wire between them is shorter than the climb.

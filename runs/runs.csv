@@ -68,7 +68,11 @@ m3-top-eco2-reroute,vpu_top,6_final,35.6,,7.2,,0,5175,,"sign-off --record at com
 m3-top-eco2-reroute,vpu_top,checks,16.0,,-1.2,,,,,"make checks CHECKS=build/checks_eco4: flat func setup +16.0 SS, hold +1.3 FF; shift FF hold -1.2 (scan_in[15] into lane 0); insertion 613.8 ps SS (fail), skew 97.1 SS and 84.2 FF (pass), cfg_clk 551.3; rules_top 65 trunk segments below M6 (701.8 um); vt, scan, xcheck, read_schedule pass"
 m3-top-eco5,vpu_top,views_timed,35.6,,7.2,,,,,"sign-off --only timing of eco4 with the lane's views written with its clock propagated (scratch copy): slack, electrical, parasitics and corners pass, worst slacks equal to those on the ideal views; scan_in[15] into lane 0 +13.5 ps at FF on the timed view (+120.8 on the ideal one), -1.2 ps flat"
 m3-top-eco5,vpu_top,6_2_eco,28.6,,5.4,,0,,,"round 4 (make top-eco5, scripts of 7f090c2) from eco4 on the timed lane views: scale file's gate onto clknet_1_1_0_vpu_clock_gates_0_0_out, 15 ps more hold at the lane clock pins, trunk guides lifted onto M6/M7; 306 cells, 610 nets; held route 3876 to 18; whole block 8420 657 252 1 0 in 37.7 min; flow corners setup +28.6 WC, hold +31.0 WC +16.0 TC +5.4 BC"
-m3-top-eco5,vpu_top,6_final,28.6,,5.4,,0,5205.5,,"sign-off -D top_stage=eco5 at 8a0e4c5: SIGNOFF PASS vpu_top: 31 passed; setup +28.6 ps SS; hold +5.4 FF, +16.0 TT, +31.0 SS, same in shift; ir 1.89% VDD 1.62% VSS; 270.1 mW"
+m3-top-eco5,vpu_top,6_final,28.6,,5.4,,0,5205.5,,"sign-off -D top_stage=eco5 at 7f090c2: SIGNOFF PASS vpu_top: 31 passed; setup +28.6 ps SS; hold +5.4 FF, +16.0 TT, +31.0 SS, same in shift; ir 1.89% VDD 1.62% VSS; 270.1 mW"
 m3-top-eco5,vpu_top,checks,16.0,,5.4,,,,,"make checks TOP_STAGE=eco5 CHECKS=build/checks_eco5: flat func and shift pass (setup +16.0 SS, hold +5.4 FF); insertion 590.2 ps SS (pass), skew 69.6 SS and 57.2 FF (pass), cfg_clk 547.2; rules_top 2 trunk segments below M6 (10.5 um, M4 stubs of 5.4 and 5.1 um beside BUFx24 pins); vt, scan, xcheck, read_schedule pass"
 m3-top-eco5,vpu_top,6_final,28.6,,5.4,,0,5205.5,,"sign-off --record at commit 88005e7 (default database eco5): SIGNOFF PASS vpu_top: 30 passed; figures as without --record"
 m3-top-eco5,vpu_lane,6_final,16.0,,7.4,,0,2095.6,,"lane sign-off --record at commit 17def13 after its views were written with the clock propagated: SIGNOFF PASS vpu_lane: 29 passed (record not applicable in a recording run); figures unchanged"
+m3-top-eco5,vpu_top,6_2_eco6,32.3,,4.5,,0,,,"round 5 (make top-eco6, commit 8a0e4c5) from eco5: lift with one gcell around each pin, no clock edit; 125 cells, 249 nets; held route 1521 to 4; whole block 8174 672 222 10 0 in 40.2 min; flow corners setup +32.3 WC, hold +22.7 WC +14.6 TC +4.5 BC"
+m3-top-eco5,vpu_top,6_final6,32.3,,4.5,,0,5218.1,,"sign-off -D top_stage=eco6 at e899667: SIGNOFF PASS vpu_top: 31 passed; setup +32.3 ps SS; hold +4.5 FF, +14.6 TT, +22.7 SS, same in shift; ir 1.89% VDD 1.62% VSS; 270.1 mW"
+m3-top-eco5,vpu_top,checks6,16.0,,2.5,,,,,"make checks TOP_STAGE=eco6 CHECKS=build/checks_eco6: flat pass (setup +16.0 SS; hold +4.5 FF func, +2.5 FF shift); insertion 591.0 ps SS, skew 67.9 SS and 46.1 FF, cfg_clk 546.8; rules_top 1 trunk segment below M6 (5.2 um on M4 between two leaf buffers, outside its guides); vt, scan, xcheck, read_schedule pass"
+m3-top-eco5,vpu_top,6_final6,32.3,,4.5,,0,5218.1,,"sign-off --record at commit ebf39f8 (default database eco6): SIGNOFF PASS vpu_top: 30 passed; figures as without --record"

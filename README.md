@@ -12,7 +12,7 @@ macros each, and the top `vpu_top`.
 
 <img src="doc/figures/vpu_top_routed.png" width="520" alt="routed vpu_top, two rows of four lanes on a spine">
 
-`vpu_top` routed and repaired (run m3-top-eco5, try 17 after the fourth
+`vpu_top` routed and repaired (run m3-top-eco5, try 17 after the fifth
 round of the second post-route repair), drawn from its GDS with the lanes' own layout: eight lanes in two rows on the spine
 that holds the column stages, with the queue, sequencer, registers and
 AXI4-Lite port in the west column. The channels between lanes carry wires
@@ -24,30 +24,31 @@ The lane's figures come from run m3-lane-route, built at commit `bbaca3a`
 and signed off again at `b220b41`, at `520961b` and, with its views
 written with the clock propagated, with `--record` at `17def13`. The top's come from
 try 17 of run m3-top-route-17 (built at `ad66f1c`, first post-route repair
-at `7cf21f0`) after four rounds of the second post-route repair: three of
+at `7cf21f0`) after five rounds of the second post-route repair: three of
 run m3-top-eco2-reroute (`make top-eco2`, `top-eco3` and `top-eco4`,
-scripts of commit `c173349`) and one of run m3-top-eco5 (`make top-eco5`,
-scripts of commit `7f090c2`), signed off with `--record` at `88005e7`. The
-own checks ran on the same files. Both levels are signed off (`SIGNOFF
-PASS`); the top still misses one of the project's own targets: two clock
-trunk stubs on M4 of 5.4 and 5.1 um, against 5 um allowed below M6.
+scripts of commit `c173349`) and two of run m3-top-eco5 (`make top-eco5`
+and `top-eco6`, scripts of commit `7f090c2`, make file of `8a0e4c5`),
+signed off with `--record` at `ebf39f8`. The own checks ran on the same
+files. Both levels are signed off (`SIGNOFF PASS`); the top still misses
+one of the project's own targets: one clock trunk segment of 5.2 um on
+M4, against 5 um allowed below M6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | clock at SS, lane | 1.25 ns, setup met | +16.0 ps at sign-off, 5% OCV, 40 ps uncertainty | m3-lane-route |
 | hold, lane | met at SS and FF | +7.4 ps at sign-off; flat run +7.4 ps at FF | m3-lane-route |
-| clock at SS, top | 1.25 ns, setup met | +28.6 ps at sign-off after the second repair; -28.2 ps after the first, -52.3 ps before it; flat +16.0 ps (inside a lane) | m3-top-eco5 |
-| hold, top | met at SS and FF | +5.4 ps at FF, +16.0 ps at TT, +31.0 ps at SS at sign-off, the same in shift; flat +5.4 ps at FF in func and shift; -23.8 ps at FF after the first repair | m3-top-eco5 |
+| clock at SS, top | 1.25 ns, setup met | +32.3 ps at sign-off after the second repair; -28.2 ps after the first, -52.3 ps before it; flat +16.0 ps (inside a lane) | m3-top-eco5 |
+| hold, top | met at SS and FF | +4.5 ps at FF, +14.6 ps at TT, +22.7 ps at SS at sign-off, the same in shift; flat +4.5 ps at FF in func and +2.5 ps in shift; -23.8 ps at FF after the first repair | m3-top-eco5 |
 | FP8 MACs per lane cycle | at least 8 | 8.0 | bench `+test=workload` |
 | BF16 MACs per lane cycle | at least 4 | 4.0 | bench `+test=workload` |
 | accumulator read to write-back | at most 8 cycles | 7, lane assertion in every bench run | bench |
 | lane count N | 6 to 8, nearest 169,000 placed | 8 (8 x 16,322 + 29,788 = 160,364 at first placement) | m1-top-place |
 | SLVT share | at most 25% | 0% at both levels (LVT only) | m3-lane-route, m3-top-eco5 |
-| clk insertion delay | at most 595 ps | 590.2 ps at SS (a lane's register; 613.8 ps before the fourth round) | m3-top-eco5 |
-| cfg_clk insertion delay | at most 714 ps | 547.2 ps at SS | m3-top-eco5 |
-| skew across the hierarchy | at most 100 ps | 69.6 ps at SS, 57.2 ps at FF | m3-top-eco5 |
+| clk insertion delay | at most 595 ps | 591.0 ps at SS (a lane's register; 613.8 ps before the fourth round) | m3-top-eco5 |
+| cfg_clk insertion delay | at most 714 ps | 546.8 ps at SS | m3-top-eco5 |
+| skew across the hierarchy | at most 100 ps | 67.9 ps at SS, 46.1 ps at FF | m3-top-eco5 |
 | static IR drop | lane 1.0%, top 2.0% | lane passes; top 1.89% VDD, 1.62% VSS | m3-lane-route, m3-top-eco5 |
-| rule report | zero of each count | lane 0 of each; top 2 trunk segments below M6 (M4 stubs of 5.4 and 5.1 um beside BUFx24 pins; 65 segments, 701.8 um, before the fourth round), 0 on reserved tracks, 0 unpadded | m3-lane-route, m3-top-eco5 |
+| rule report | zero of each count | lane 0 of each; top 1 trunk segment below M6 (5.2 um on M4; 65 segments, 701.8 um, before the fourth round), 0 on reserved tracks, 0 unpadded | m3-lane-route, m3-top-eco5 |
 | scan shift | every chain | lane 8 chains of 174 and 175; routed top 72 chains (828 and 829 in the top) | m3-lane-route, m3-top-eco5 |
 | four-state run of the top | no control output unknown after reset | pass | `scripts/xcheck.sh`, m3-top-eco5 |
 | bank read schedule | every bank read as the specification times it | pass: 557,984 reads in 12 runs, 0 errors | `scripts/read_schedule.sh`, m3-top-eco5 |
@@ -69,15 +70,15 @@ the sign-off checks `lock`, `design` and `bench` for both levels,
 `coverage` for both levels and `mutants` for the top; the lane through
 global placement; the flow gate, the floorplan and scan check and the rule
 report on the placed lane; `signoff run --early` on both levels; and the
-tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit ed87c00, with an emptied environment, took 10 min 41 s (22 passed, 0 failed).
+tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit e899667, with an emptied environment, took 11 min 12 s (23 passed, 0 failed).
 
 | Command | Result |
 |---|---|
 | `make lane-place`, `make top-place` | each level through global placement (the top on the placed lane's views) |
-| `make results` | both levels to GDS: `lane-gds`, `lane-route-views`, `top-gds` and `top-eco` on 8 threads, then `top-eco2` to `top-eco5` on 12 |
+| `make results` | both levels to GDS: `lane-gds`, `lane-route-views`, `top-gds` and `top-eco` on 8 threads, then `top-eco2` to `top-eco6` on 12 |
 | `make top-eco` | the top's first post-route repair, one corner a session, which routes the whole block again, then its final report, GDS and timing at each corner and mode (`TOP_STAGE=base` and `-D top_stage=base` select the flow's own result) |
-| `make top-eco2` to `top-eco5` | four rounds of a second post-route repair of the top, each from the result of the one before: edits in one session with WC and BC, the changed nets routed among held wires, then the whole block routed again within the gcells of that route (runs m3-top-eco2-reroute and m3-top-eco5); the fourth round reads the lane's timed views, asks 15 ps more hold at the lanes' inputs, moves the scale file's gate onto the nearer buffer of its tree level and lifts the clock trunk's guides onto M6 and M7, and is the default (`TOP_STAGE=eco` and `-D top_stage=eco` select the first repair) |
-| `make top-eco6` | a fifth round from the fourth that lifts the trunk's guides with one gcell around each pin, for the two stubs that the fourth left (run m3-top-eco5) |
+| `make top-eco2` to `top-eco5` | four rounds of a second post-route repair of the top, each from the result of the one before: edits in one session with WC and BC, the changed nets routed among held wires, then the whole block routed again within the gcells of that route (runs m3-top-eco2-reroute and m3-top-eco5); the fourth round reads the lane's timed views, asks 15 ps more hold at the lanes' inputs, moves the scale file's gate onto the nearer buffer of its tree level and lifts the clock trunk's guides onto M6 and M7 (`TOP_STAGE=eco` and `-D top_stage=eco` select the first repair) |
+| `make top-eco6` | a fifth round from the fourth that lifts the trunk's guides with one gcell around each pin, for the two stubs that the fourth left; the default (run m3-top-eco5) |
 | `make checks` | the project's own checks on the routed levels (logs in `build/checks`) |
 | `make signoff` | full sign-off runs of the lane, then the top |
 | `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDCs of both levels in `build/views`; LEF and Liberty are also kept under `views/` |
@@ -125,21 +126,23 @@ four-state run of the top; the lane, routed to GDS and signed off
 (`SIGNOFF PASS vpu_lane: 29 passed` with `--record`), with its register files clocked with
 its registers (33.9 ps of skew inside the lane) and no trunk wire below M5;
 the top, routed to GDS and signed off (`SIGNOFF PASS vpu_top: 30 passed`,
-setup +28.6 ps at SS and hold +5.4 ps at FF), which meets in flat timing
-the insertion delay (590.2 ps at SS), the skew across the hierarchy
-(69.6 ps) and hold in both modes; the hand-off views of both levels under
+setup +32.3 ps at SS and hold +4.5 ps at FF), which meets in flat timing
+the insertion delay (591.0 ps at SS), the skew across the hierarchy
+(67.9 ps) and hold in both modes; the hand-off views of both levels under
 `views/`, rebuilt from these layouts with each level's clock propagated;
 the project's own checks, each with a test that fails on a bad input.
 
 Open at the top, a row in `signoff/pending` with its figure and cause, one
 of the project's own targets:
 
-- 2 clock trunk segments below M6, 10.5 um in all: M4 stubs of 5.4 and
-  5.1 um beside BUFx24 pins, against 5 um allowed. The fourth round of the
-  second repair lifted every trunk net's route guides onto M6 and M7 away
-  from its pins, which took the count from 65 segments (701.8 um) to 2;
-  the two lie within the two gcells around a pin where the route keeps
-  its own layers. `make top-eco6` lifts with one gcell.
+- 1 clock trunk segment below M6: 5.2 um on M4 between two leaf buffers
+  of one cluster, 5.4 um apart on one row, against 5 um allowed. The
+  fourth and fifth rounds of the second repair lifted every trunk net's
+  route guides onto M6 and M7 away from its pins, which took the count
+  from 65 segments (701.8 um) to 2 and then 1; the router ran this one
+  outside its guides, since a direct M4 wire needs fewer vias than the
+  climb to M6. Three attempts are recorded with their figures (runs
+  m3-top-route-17 and m3-top-eco5).
 
 Found and fixed in run m3-top-eco5: the timing views of both levels had
 been written with ideal clocks, which leaves each level's tree out of every
@@ -147,7 +150,8 @@ arc (the top's `clk` to `st_valid` read 201 ps at SS against about 600 ps of
 insertion, and the lane's views hid the flat hold miss into its scan
 inputs). They are now written with the clock propagated. The top's flow up
 to the third round of the second repair still reads the lane through the
-ideal views, so that its stages stay as they were built; the fourth round,
+ideal views, so that its stages stay as they were built; the fourth and
+fifth rounds,
 sign-off and `make views` read the timed ones. A next build of the top from
 its tree would best read the timed views throughout.
 
@@ -161,7 +165,7 @@ hold of the AXI4-Lite inputs (run m3-top-route-16), a first post-route
 repair that routes to zero violations and the spine trunk on M6 (run
 m3-top-route-17), with the second repair setup, hold and slew at every
 corner and the skew across the hierarchy (run m3-top-eco2-reroute), and
-with its fourth round the insertion delay and flat hold (run
+with its fourth and fifth rounds the insertion delay and flat hold (run
 m3-top-eco5). The second repair's first form routed the changed nets
 among held special wiring and broke corner spacing against it (run
 m3-top-eco2); it now routes the whole block again as regular nets within
@@ -171,8 +175,8 @@ pass.
 Release 1.0 is not made: both levels are signed off, but one of the
 project's own targets is open, the release asks that nothing is, and the
 release run must start from a clean checkout with `build/` emptied, which
-rebuilds both levels, the first repair and the four rounds of the second:
+rebuilds both levels, the first repair and the five rounds of the second:
 detailed routing of the top and of the first repair took 77 and 73 min
-(run m3-top-route-17), and the fourth round 64 min from its edit session
-to its last corner report (run m3-top-eco5), so the rebuild does not fit
+(run m3-top-route-17), and each of the fourth and fifth rounds about an hour from its edit
+session to its last corner report (run m3-top-eco5), so the rebuild does not fit
 in one working session.
