@@ -27,7 +27,7 @@ try 17 of run m3-top-route-17 (built at `ad66f1c`, first post-route repair
 at `7cf21f0`) after five rounds of the second post-route repair: three of
 run m3-top-eco2-reroute (`make top-eco2`, `top-eco3` and `top-eco4`,
 scripts of commit `c173349`) and two of run m3-top-eco5 (`make top-eco5`
-and `top-eco6`, scripts of commit `7f090c2`, make file of `8a0e4c5`),
+and `top-eco6`, scripts of commit `7f090c2`, Makefile of `8a0e4c5`),
 signed off with `--record` at `ebf39f8`. The own checks ran on the same
 files. Both levels are signed off (`SIGNOFF PASS`); the top still misses
 one of the project's own targets: one clock trunk segment of 5.2 um on
@@ -70,7 +70,7 @@ the sign-off checks `lock`, `design` and `bench` for both levels,
 `coverage` for both levels and `mutants` for the top; the lane through
 global placement; the flow gate, the floorplan and scan check and the rule
 report on the placed lane; `signoff run --early` on both levels; and the
-tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit e899667, with an emptied environment, took 11 min 12 s (23 passed, 0 failed).
+tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit 4bccd40, with an emptied environment, took 10 min 6 s (23 passed, 0 failed).
 
 | Command | Result |
 |---|---|
