@@ -407,8 +407,16 @@ top_eco_pass = $(top_eco_orfs) CORNERS=$(1) VPU_ECO_PASS=$(2) VPU_ECO_IN=$(3) VP
 
 top-eco: $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.gds flow/vpu_top/route_eco.tcl flow/common/corner_report.tcl \
-		flow/sdc/vpu_top.func.sdc
+# The repair rounds follow their scripts' content, not their dates: each
+# depends on a stamp that flow/common/content_stamp.sh rewrites only when
+# the content of its files changes.
+TOP_STAMPS = $(TOP_HOME)/stamps
+content_stamp = flow/common/content_stamp.sh
+.PHONY: FORCE
+$(TOP_STAMPS)/eco.stamp: FORCE
+	@$(content_stamp) $@ flow/vpu_top/route_eco.tcl flow/common/corner_report.tcl flow/sdc/vpu_top.func.sdc
+
+$(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.gds $(TOP_STAMPS)/eco.stamp
 	@mkdir -p $(TOP_ECO)
 	cp $(TOP_BASE)/6_final.odb $(TOP_ECO)/6_0_eco_in.odb
 	cp $(TOP_BASE)/6_1_fill.sdc $(TOP_ECO)/6_0_eco_in.sdc
@@ -453,14 +461,16 @@ top_held_run = $(call top_held_orfs,$(1)) RUN_LOG_NAME_STEM=$(2) RUN_SCRIPT=$(CU
 HELD_SCRIPTS = flow/vpu_top/held_eco.tcl flow/vpu_top/held_route.tcl flow/vpu_top/held_reroute.tcl \
 	flow/vpu_top/held_apply.tcl flow/scripts/held_def.py flow/scripts/lift_guides.py flow/common/corner_report.tcl \
 	flow/sdc/vpu_top.func.sdc flow/vpu_top/config.mk
+$(TOP_STAMPS)/held.stamp: FORCE
+	@$(content_stamp) $@ $(HELD_SCRIPTS)
 
 # top_held_repair OUT IN [SETTINGS] [LIFT]: the repair above from variant
 # IN's final database into variant OUT, with SETTINGS for its edit session;
 # with LIFT, the options of lift_guides.py, the trunk nets' guides are
 # lifted onto M6 and M7 away from their pins before the whole route
 define top_held_repair
-$(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.gds $(HELD_SCRIPTS) \
-		$(if $(HELD_LIBS_$(1)),$(LANE_TIMED_VIEW_FILES))
+$(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.gds \
+		$(TOP_STAMPS)/held.stamp $(if $(HELD_LIBS_$(1)),$(LANE_TIMED_VIEW_FILES))
 	@mkdir -p $(TOP_HOME)/results/asap7/vpu_top/$(1)
 	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.odb $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_in.odb
 	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.spef $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_in.spef
@@ -483,6 +493,13 @@ $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vp
 	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_guides.txt)
 	$$(call top_held_run,$(1),6_2_eco_reroute,held_reroute.tcl)
 	$$(call top_held_run,$(1),6_2_eco_apply,held_apply.tcl)
+$(call top_round_finish,$(1),$(2))
+endef
+
+# top_round_finish OUT IN: the end of a round from variant IN into OUT, once
+# held_apply.tcl has written OUT's filled database: IN's SDC, the final
+# report, the GDS and the timing at each corner and mode
+define top_round_finish
 	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.sdc $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_1_fill.sdc
 	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.sdc $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.sdc
 	$$(call top_held_orfs,$(1)) do-6_report
@@ -528,6 +545,33 @@ top-eco6: $(TOP_HOME)/results/asap7/vpu_top/eco6/6_final.gds
 HELD_LIBS_eco6 = $(held_timed_libs)
 $(eval $(call top_held_repair,eco6,eco5,VPU_ECO2_HOLD_MARGIN=12 VPU_ECO2_LANE_HOLD_EXTRA=15 \
 	VPU_ECO2_TRUNK_FILE=$(TOP_HOME)/results/asap7/vpu_top/eco6/6_2_eco_trunk.txt,--zone 1))
+
+# The sixth round (eco7) edits wires only: eco6 left one trunk segment on
+# M4 (5.2 um, 5 um allowed), which the detailed router had run outside the
+# net's guides. flow/scripts/wire_edit.py replaces the paths that the edit
+# file names in the DEF of the last round's final database, without its
+# fillers, and held_apply.tcl builds the round's database from it, as the
+# held rounds do from their rerouted DEF. No cell changes and nothing is
+# routed again, so that it runs at a thread count of its own.
+WIRE_CORES := 4
+# top_wire_round OUT IN EDITS
+define top_wire_round
+$(TOP_STAMPS)/$(1).stamp: FORCE
+	@$$(content_stamp) $$@ flow/vpu_top/wire_edit_in.tcl flow/scripts/wire_edit.py $(3)
+$(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.gds \
+		$(TOP_STAMPS)/$(1).stamp $(TOP_STAMPS)/held.stamp $(LANE_TIMED_VIEW_FILES)
+	@mkdir -p $(TOP_HOME)/results/asap7/vpu_top/$(1)
+	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.odb $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_3_wires_in.odb
+	$$(call top_held_run,$(1),6_3_wires_in,wire_edit_in.tcl)
+	$$(PYTHON) flow/scripts/wire_edit.py $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_edit.def $(3) \
+	  $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_rerouted.def
+	$$(call top_held_run,$(1),6_2_eco_apply,held_apply.tcl)
+$(call top_round_finish,$(1),$(2))
+endef
+.PHONY: top-eco7
+top-eco7: $(TOP_HOME)/results/asap7/vpu_top/eco7/6_final.gds
+HELD_LIBS_eco7 = $(held_timed_libs) NUM_CORES=$(WIRE_CORES)
+$(eval $(call top_wire_round,eco7,eco6,flow/vpu_top/eco7_wires.edits))
 
 # views for chip integration, from each level's final database
 # LANE_HOME and TOP_HOME may name read-only folders: the sessions log
