@@ -246,11 +246,12 @@ results:
 	$(MAKE) --no-print-directory top-eco4
 	$(MAKE) --no-print-directory top-eco5
 	$(MAKE) --no-print-directory top-eco6
+	$(MAKE) --no-print-directory top-eco7
 
 # the project's own checks on the routed levels; each runs, and any failure
 # fails the target
 LANE_FINAL = $(LANE_ROUTE_RESULTS)/6_final
-TOP_STAGE ?= eco6
+TOP_STAGE ?= eco7
 TOP_FINAL = $(TOP_HOME)/results/asap7/vpu_top/$(TOP_STAGE)/6_final
 OWN_CHECKS := rules_lane rules_top flat_lane flat_top vt_lane vt_top scan_lane scan_top xcheck read_schedule
 

@@ -59,8 +59,9 @@ Until run m3-top-eco5 the models were written with ideal clocks, which
 leaves the tree out of every arc (the top's ``clk`` to ``st_valid`` read
 201 ps at SS, against an insertion of about 600 ps). The top's flow up to
 the second repair's third round still reads the lane through such views
-(``build/vpu_lane_route/views``); the fourth and fifth rounds, sign-off
-and ``make views`` read the timed ones (``build/vpu_lane_route/views_timed``).
+(``build/vpu_lane_route/views``); the fourth and fifth rounds, the
+wire-edit round after them, sign-off and ``make views`` read the timed ones
+(``build/vpu_lane_route/views_timed``).
 
 The kit's extraction rules hold one corner, so a single SPEF serves every
 corner. Separate SPEF files per corner are not written yet.
@@ -69,8 +70,9 @@ The register file has a typical view only, so every Liberty arc through a
 bank, and the lane's power, are estimates.
 
 The views under ``views/`` were written from the routed lane of run
-m3-lane-route and the routed top of run m3-top-eco5 (the fifth round of
-the second repair), each with its clock propagated.
+m3-lane-route and the routed top of run m3-top-eco7 (the wire-edit round
+after the fifth round of the second repair), each with its clock
+propagated.
 
 Placing the unit
 ----------------
@@ -147,15 +149,16 @@ the 100 ps across the hierarchy: its link flops should be clocked within
 37.5 ps of that mean, so that the two ends of every link path are at most
 100 ps apart. The issue stage has the same budget on the operation link.
 
-On the routed top of run m3-top-eco5 (try 17 after the fifth round of its
-second post-route repair), flat timing at SS gave 591.0 ps from the
-``clk`` pin to the latest flop, one of lane 5's, and 523.1 ps to the
-earliest, with the lane clock pins reached at 371.0 to 383.0 ps, and
-``cfg_clk`` reached its flops at up to 546.8 ps. The skew across the
-hierarchy was 67.9 ps at SS and 46.1 ps at FF. The port budgets count from
-the mean arrival at the port registers, which sign-off measured on that
-layout at 510.4 ps at SS (401.2 ps at TT, 336.8 ps at FF), with the
-registers within 33.0 ps of it; for ``cfg_clk``, 509.8 ps within 1.5 ps.
+On the routed top of run m3-top-eco7 (try 17 after the fifth round of its
+second post-route repair and the wire-edit round), flat timing at SS gave
+591.1 ps from the ``clk`` pin to the latest flop, one of lane 5's, and
+523.2 ps to the earliest, with the lane clock pins reached at up to
+383.1 ps and within 11.9 ps of each other, and ``cfg_clk`` reached its
+flops at up to 546.9 ps. The skew across the hierarchy was 67.9 ps at SS
+and 46.1 ps at FF. The port budgets count from the mean arrival at the
+port registers, which sign-off measured on that layout at 510.5 ps at SS
+(401.3 ps at TT, 336.9 ps at FF), with the registers within 33.0 ps of it;
+for ``cfg_clk``, 510.0 ps within 1.5 ps.
 
 ``cfg_clk`` is made inside the unit by a clock gate on ``clk`` and has no
 port. It rises at every second rising edge of ``clk``, at the end of each
@@ -226,8 +229,8 @@ to the M9 pins is outside this limit. For IR analysis every SRAM counts
 2 mW, 64 mW for the 32 SRAMs.
 
 The worst static drop of the full sign-off runs is given below (lane from
-run m3-lane-route, top from run m3-top-eco5, try 17 after the fifth
-round of its second post-route repair). Each level is within its share, and the sum is within
+run m3-lane-route, top from run m3-top-eco7, try 17 after the fifth
+round of its second post-route repair and the wire-edit round). Each level is within its share, and the sum is within
 the 3% target.
 
 =========  ==========  ==========  ===============

@@ -583,33 +583,33 @@ port is in reset.
 
 Each test that the unit's requirements call for is made by one testbench
 run or script. The last column names the last run in which it passed: the
-full sign-off runs of runs m3-lane-route and m3-top-eco5 (the bench's 15
+full sign-off runs of runs m3-lane-route and m3-top-eco7 (the bench's 15
 runs and gate-level simulation at both levels), and the own checks of
 those runs.
 
 ==================================  ==============================  ===================
 Required test                       Made by                         Passed in
 ==================================  ==============================  ===================
-core reset alone, in mid-traffic,   ``reset_core``                  m3-top-eco5
+core reset alone, in mid-traffic,   ``reset_core``                  m3-top-eco7
 at its minimum length, with an
 access in the first cycle after it
-AXI4-Lite reset alone, at every     ``reset_axi``                   m3-top-eco5
+AXI4-Lite reset alone, at every     ``reset_axi``                   m3-top-eco7
 cycle of an access
-both resets together                ``reset_both``                  m3-top-eco5
-reset from a random start           ``reset_random``, and the       m3-top-eco5
+both resets together                ``reset_both``                  m3-top-eco7
+reset from a random start           ``reset_random``, and the       m3-top-eco7
                                     gate-level runs from three
                                     random starts and all ones
-reset in each cycle of a transfer   ``reset_transfer``              m3-top-eco5
+reset in each cycle of a transfer   ``reset_transfer``              m3-top-eco7
 between the clocks
-sustained workload                  ``workload``                    m3-top-eco5 (8.0 and
+sustained workload                  ``workload``                    m3-top-eco7 (8.0 and
                                                                     4.0 MACs a lane
                                                                     cycle)
-four-state run                      ``scripts/xcheck.sh``           m3-top-eco5
+four-state run                      ``scripts/xcheck.sh``           m3-top-eco7
 scan shift through every chain      ``scripts/scan_shift.sh``       m3-lane-route,
-                                                                    m3-top-eco5
-gate-level simulation               sign-off ``gatesim``            m3-top-eco5 (24 of
+                                                                    m3-top-eco7
+gate-level simulation               sign-off ``gatesim``            m3-top-eco7 (24 of
                                                                     24 runs)
-bank read schedule                  ``scripts/read_schedule.sh``    m3-top-eco5
+bank read schedule                  ``scripts/read_schedule.sh``    m3-top-eco7
 ==================================  ==============================  ===================
 
 The lane carries assertions that the accumulator read launch and its

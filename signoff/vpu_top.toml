@@ -5,9 +5,10 @@ design = "designs/vpu_top.json"
 # multiplied by this.
 patience = 3
 
-# the routed top after its post-route repairs: the fifth round of the
-# second repair ("eco6"; "eco" for the first repair alone, "base" for the
-# flow's own result), on the routed lane's views; CI's early run points
+# the routed top after its post-route repairs: the wire-edit round after
+# the fifth round of the second repair ("eco7"; "eco6" for that round,
+# "eco" for the first repair alone, "base" for the flow's own result), on
+# the routed lane's views; CI's early run points
 # both at the placed levels with -D
 [vars]
 top_home = "build/vpu_top_route"
@@ -16,7 +17,7 @@ lane_home = "build/vpu_lane_route"
 # the lane's own tree (make lane-route-views); CI's early run names the
 # placed lane's
 lane_timed = "build/vpu_lane_route/views_timed"
-top_stage = "eco6"
+top_stage = "eco7"
 
 [files]
 synth = "$top_home/results/asap7/vpu_top/base/1_2_yosys.v"

@@ -12,8 +12,8 @@ macros each, and the top `vpu_top`.
 
 <img src="doc/figures/vpu_top_routed.png" width="520" alt="routed vpu_top, two rows of four lanes on a spine">
 
-`vpu_top` routed and repaired (run m3-top-eco5, try 17 after the fifth
-round of the second post-route repair), drawn from its GDS with the lanes' own layout: eight lanes in two rows on the spine
+`vpu_top` routed and repaired (run m3-top-eco7, try 17 after the fifth
+round of the second post-route repair and a wire-edit round), drawn from its GDS with the lanes' own layout: eight lanes in two rows on the spine
 that holds the column stages, with the queue, sequencer, registers and
 AXI4-Lite port in the west column. The channels between lanes carry wires
 only.
@@ -27,36 +27,36 @@ try 17 of run m3-top-route-17 (built at `ad66f1c`, first post-route repair
 at `7cf21f0`) after five rounds of the second post-route repair: three of
 run m3-top-eco2-reroute (`make top-eco2`, `top-eco3` and `top-eco4`,
 scripts of commit `c173349`) and two of run m3-top-eco5 (`make top-eco5`
-and `top-eco6`, scripts of commit `7f090c2`, Makefile of `8a0e4c5`),
-signed off with `--record` at `ebf39f8`. The own checks ran on the same
-files. Both levels are signed off (`SIGNOFF PASS`); the top still misses
-one of the project's own targets: one clock trunk segment of 5.2 um on
-M4, against 5 um allowed below M6.
+and `top-eco6`, scripts of commit `7f090c2`, Makefile of `8a0e4c5`) and
+a wire-edit round of run m3-top-eco7 (`make top-eco7`, commit `54d575b`),
+signed off with `-D top_stage=eco7` at `54d575b`. The own checks ran on
+the same files. Both levels are signed off (`SIGNOFF PASS`) and meet every
+one of the project's own targets; `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | clock at SS, lane | 1.25 ns, setup met | +16.0 ps at sign-off, 5% OCV, 40 ps uncertainty | m3-lane-route |
 | hold, lane | met at SS and FF | +7.4 ps at sign-off; flat run +7.4 ps at FF | m3-lane-route |
-| clock at SS, top | 1.25 ns, setup met | +32.3 ps at sign-off after the second repair; -28.2 ps after the first, -52.3 ps before it; flat +16.0 ps (inside a lane) | m3-top-eco5 |
-| hold, top | met at SS and FF | +4.5 ps at FF, +14.6 ps at TT, +22.7 ps at SS at sign-off, the same in shift; flat +4.5 ps at FF in func and +2.5 ps in shift; -23.8 ps at FF after the first repair | m3-top-eco5 |
+| clock at SS, top | 1.25 ns, setup met | +32.8 ps at sign-off after the repairs; -28.2 ps after the first, -52.3 ps before it; flat +16.0 ps (inside a lane) | m3-top-eco7 |
+| hold, top | met at SS and FF | +3.9 ps at FF, +14.6 ps at TT, +22.7 ps at SS at sign-off, the same in shift; flat +3.9 ps at FF in func and +2.5 ps in shift; -23.8 ps at FF after the first repair | m3-top-eco7 |
 | FP8 MACs per lane cycle | at least 8 | 8.0 | bench `+test=workload` |
 | BF16 MACs per lane cycle | at least 4 | 4.0 | bench `+test=workload` |
 | accumulator read to write-back | at most 8 cycles | 7, lane assertion in every bench run | bench |
 | lane count N | 6 to 8, nearest 169,000 placed | 8 (8 x 16,322 + 29,788 = 160,364 at first placement) | m1-top-place |
-| SLVT share | at most 25% | 0% at both levels (LVT only) | m3-lane-route, m3-top-eco5 |
-| clk insertion delay | at most 595 ps | 591.0 ps at SS (a lane's register; 613.8 ps before the fourth round) | m3-top-eco5 |
-| cfg_clk insertion delay | at most 714 ps | 546.8 ps at SS | m3-top-eco5 |
-| skew across the hierarchy | at most 100 ps | 67.9 ps at SS, 46.1 ps at FF | m3-top-eco5 |
-| static IR drop | lane 1.0%, top 2.0% | lane passes; top 1.89% VDD, 1.62% VSS | m3-lane-route, m3-top-eco5 |
-| rule report | zero of each count | lane 0 of each; top 1 trunk segment below M6 (5.2 um on M4; 65 segments, 701.8 um, before the fourth round), 0 on reserved tracks, 0 unpadded | m3-lane-route, m3-top-eco5 |
-| scan shift | every chain | lane 8 chains of 174 and 175; routed top 72 chains (828 and 829 in the top) | m3-lane-route, m3-top-eco5 |
-| four-state run of the top | no control output unknown after reset | pass | `scripts/xcheck.sh`, m3-top-eco5 |
-| bank read schedule | every bank read as the specification times it | pass: 557,984 reads in 12 runs, 0 errors | `scripts/read_schedule.sh`, m3-top-eco5 |
+| SLVT share | at most 25% | 0% at both levels (LVT only) | m3-lane-route, m3-top-eco7 |
+| clk insertion delay | at most 595 ps | 591.1 ps at SS (a lane's register; 613.8 ps before the fourth round) | m3-top-eco7 |
+| cfg_clk insertion delay | at most 714 ps | 546.9 ps at SS | m3-top-eco7 |
+| skew across the hierarchy | at most 100 ps | 67.9 ps at SS, 46.1 ps at FF | m3-top-eco7 |
+| static IR drop | lane 1.0%, top 2.0% | lane passes; top 1.89% VDD, 1.62% VSS | m3-lane-route, m3-top-eco7 |
+| rule report | zero of each count | 0 of each at both levels (top: 1 trunk segment below M6, 5.2 um, before the wire-edit round; 65 segments, 701.8 um, before the fourth round) | m3-lane-route, m3-top-eco7 |
+| scan shift | every chain | lane 8 chains of 174 and 175; routed top 72 chains (828 and 829 in the top) | m3-lane-route, m3-top-eco7 |
+| four-state run of the top | no control output unknown after reset | pass | `scripts/xcheck.sh`, m3-top-eco7 |
+| bank read schedule | every bank read as the specification times it | pass: 557,984 reads in 12 runs, 0 errors | `scripts/read_schedule.sh`, m3-top-eco7 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | m3-lane-route, m3-top-route |
 | mutants caught | 85% of 30, 70% of 20 in control logic | lane 96.7% and 95.0%; top 96.7% and 70.0% (survivors listed in the records) | m3-lane-route, m3-top-route |
 | gate-level simulation | every run from random and all-ones starts | 24 of 24 at each level, on both netlists | m3-lane-route, m3-top-route |
-| outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-lane-route, m3-top-eco5 |
-| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (29 checks passed in the recording run); vpu_top: SIGNOFF PASS (30 checks) | m3-lane-route, m3-top-eco5 |
+| outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-lane-route, m3-top-eco7 |
+| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (29 checks passed in the recording run); vpu_top: SIGNOFF PASS (31 checks) | m3-lane-route, m3-top-eco7 |
 
 ## Building
 
@@ -75,10 +75,11 @@ tests that show each of the project's own checks failing on a bad input. A run o
 | Command | Result |
 |---|---|
 | `make lane-place`, `make top-place` | each level through global placement (the top on the placed lane's views) |
-| `make results` | both levels to GDS: `lane-gds`, `lane-route-views`, `top-gds` and `top-eco` on 8 threads, then `top-eco2` to `top-eco6` on 12 |
+| `make results` | both levels to GDS: `lane-gds`, `lane-route-views`, `top-gds` and `top-eco` on 8 threads, `top-eco2` to `top-eco6` on 12, then `top-eco7` on 4 |
 | `make top-eco` | the top's first post-route repair, one corner a session, which routes the whole block again, then its final report, GDS and timing at each corner and mode (`TOP_STAGE=base` and `-D top_stage=base` select the flow's own result) |
 | `make top-eco2` to `top-eco5` | four rounds of a second post-route repair of the top, each from the result of the one before: edits in one session with WC and BC, the changed nets routed among held wires, then the whole block routed again within the gcells of that route (runs m3-top-eco2-reroute and m3-top-eco5); the fourth round reads the lane's timed views, asks 15 ps more hold at the lanes' inputs, moves the scale file's gate onto the nearer buffer of its tree level and lifts the clock trunk's guides onto M6 and M7 (`TOP_STAGE=eco` and `-D top_stage=eco` select the first repair) |
-| `make top-eco6` | a fifth round from the fourth that lifts the trunk's guides with one gcell around each pin, for the two stubs that the fourth left; the default (run m3-top-eco5) |
+| `make top-eco6` | a fifth round from the fourth that lifts the trunk's guides with one gcell around each pin, for the two stubs that the fourth left (run m3-top-eco5) |
+| `make top-eco7` | a wire-edit round from the fifth: `flow/scripts/wire_edit.py` replaces the wire paths that `flow/vpu_top/eco7_wires.edits` names, here the last trunk segment on M4 by M6 on its free track, with no cell changed and nothing routed again; the default (run m3-top-eco7) |
 | `make checks` | the project's own checks on the routed levels (logs in `build/checks`) |
 | `make signoff` | full sign-off runs of the lane, then the top |
 | `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDCs of both levels in `build/views`; LEF and Liberty are also kept under `views/` |
@@ -125,24 +126,27 @@ quiet in a reset, and catches the sign-off mutants above their bars; the
 four-state run of the top; the lane, routed to GDS and signed off
 (`SIGNOFF PASS vpu_lane: 29 passed` with `--record`), with its register files clocked with
 its registers (33.9 ps of skew inside the lane) and no trunk wire below M5;
-the top, routed to GDS and signed off (`SIGNOFF PASS vpu_top: 30 passed`,
-setup +32.3 ps at SS and hold +4.5 ps at FF), which meets in flat timing
-the insertion delay (591.0 ps at SS), the skew across the hierarchy
-(67.9 ps) and hold in both modes; the hand-off views of both levels under
-`views/`, rebuilt from these layouts with each level's clock propagated;
-the project's own checks, each with a test that fails on a bad input.
+the top, routed to GDS and signed off (`SIGNOFF PASS vpu_top: 31 passed`,
+setup +32.8 ps at SS and hold +3.9 ps at FF), which meets in flat timing
+the insertion delay (591.1 ps at SS), the skew across the hierarchy
+(67.9 ps) and hold in both modes, and whose rule report finds no trunk
+wire below M6; the hand-off views of both levels under `views/`, rebuilt
+from these layouts with each level's clock propagated; the project's own
+checks, each with a test that fails on a bad input. `signoff/pending` is
+empty.
 
-Open at the top, a row in `signoff/pending` with its figure and cause, one
-of the project's own targets:
+The last trunk segment below M6 (5.2 um on M4 between two leaf buffers of
+one cluster, which the router had run outside its guides) was taken out by
+a wire edit on the routed database (run m3-top-eco7): the net's M6 wire
+runs on along its own free track to the branch's vias, and the M4 wire
+between the two buffers is gone. The router's own check of the whole block
+reads the same 475 markers before and after the edit. The three rerouting
+attempts before it took the count from 74 to 1 (runs m3-top-route-17 and
+m3-top-eco5).
 
-- 1 clock trunk segment below M6: 5.2 um on M4 between two leaf buffers
-  of one cluster, 5.4 um apart on one row, against 5 um allowed. The
-  fourth and fifth rounds of the second repair lifted every trunk net's
-  route guides onto M6 and M7 away from its pins, which took the count
-  from 65 segments (701.8 um) to 2 and then 1; the router ran this one
-  outside its guides, since a direct M4 wire needs fewer vias than the
-  climb to M6. Three attempts are recorded with their figures (runs
-  m3-top-route-17 and m3-top-eco5).
+The top's repair rounds (`make top-eco` to `top-eco7`) follow their
+scripts' content, not their dates: each depends on a stamp that
+`flow/common/content_stamp.sh` rewrites only when the content changes.
 
 Found and fixed in run m3-top-eco5: the timing views of both levels had
 been written with ideal clocks, which leaves each level's tree out of every
@@ -151,8 +155,8 @@ insertion, and the lane's views hid the flat hold miss into its scan
 inputs). They are now written with the clock propagated. The top's flow up
 to the third round of the second repair still reads the lane through the
 ideal views, so that its stages stay as they were built; the fourth and
-fifth rounds,
-sign-off and `make views` read the timed ones. A next build of the top from
+fifth rounds, the wire-edit round, sign-off and `make views` read the
+timed ones. A next build of the top from
 its tree would best read the timed views throughout.
 
 Closed at the top in this milestone: the clock checks of sign-off (port
@@ -172,11 +176,12 @@ m3-top-eco2); it now routes the whole block again as regular nets within
 the gcells of that route, which sign-off's routing and rule-deck checks
 pass.
 
-Release 1.0 is not made: both levels are signed off, but one of the
-project's own targets is open, the release asks that nothing is, and the
-release run must start from a clean checkout with `build/` emptied, which
-rebuilds both levels, the first repair and the five rounds of the second:
-detailed routing of the top and of the first repair took 77 and 73 min
-(run m3-top-route-17), and each of the fourth and fifth rounds about an hour from its edit
-session to its last corner report (run m3-top-eco5), so the rebuild does not fit
-in one working session.
+Release 1.0 is not made yet. Nothing is open, so the release waits only
+on its run: `make results` and `make signoff` from a clean checkout with
+`build/` emptied, the own checks on that build and `signoff run --release`
+at both levels. The rebuild covers both levels, the first repair, the five
+rounds of the second and the wire-edit round: detailed routing of the top
+and of the first repair took 77 and 73 min (run m3-top-route-17), each of
+the fourth and fifth rounds about an hour from its edit session to its
+last corner report (run m3-top-eco5), so the rebuild takes longer than one
+working session and is resumed where it stopped.
