@@ -95,3 +95,8 @@ antenna, faults``.
 With nothing left open, ``signoff/pending`` is empty, and eco7 is the
 top's default database (``TOP_STAGE`` in the Makefile, ``top_stage`` in
 the top's sign-off configuration) and the last step of ``make results``.
+
+``signoff run signoff/vpu_top.toml --record -j 3`` at commit ``e72c598``,
+where eco7 is the default: ``SIGNOFF PASS vpu_top: 30 passed; not
+applicable: frozen, antenna, faults, record``, with the same figures;
+``runs/signoff.csv`` holds them.

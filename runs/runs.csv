@@ -79,3 +79,4 @@ m3-top-eco5,vpu_top,6_final6,32.3,,4.5,,0,5218.1,,"sign-off --record at commit e
 m3-top-eco7,vpu_top,6_3_eco7,32.8,,3.9,,0,,,"wire-edit round (make top-eco7, commit 54d575b) from eco6: flow/vpu_top/eco7_wires.edits, 2 paths of clknet_0_column[0].u_column.entry[2].clk_entry (M4 5.2 um replaced by M6 on its free track); no cell changed, nothing rerouted; router check 475 markers, the same as eco6; 6.5 min on 4 threads; flow corners setup +32.8 WC, hold +22.7 WC +14.6 TC +3.9 BC"
 m3-top-eco7,vpu_top,6_final7,32.8,,3.9,,0,5218.1,,"sign-off -D top_stage=eco7 at 54d575b: SIGNOFF PASS vpu_top: 31 passed; setup +32.8 ps SS; hold +3.9 FF, +14.6 TT, +22.7 SS, same in shift; ir 1.89% VDD 1.62% VSS; 270.1 mW"
 m3-top-eco7,vpu_top,checks7,16.0,,2.5,,,,,"make checks TOP_STAGE=eco7 CHECKS=build/checks_eco7: all 10 pass; flat setup +16.0 SS, hold +3.9 FF func, +2.5 FF shift; insertion 591.1 ps SS, skew 67.9 SS and 46.1 FF, cfg_clk 546.9; rules_top trunk wire below M6 0 (eco6: 1 segment, 5.2 um)"
+m3-top-eco7,vpu_top,6_final7,32.8,,3.9,,0,5218.1,,"sign-off --record at commit e72c598 (default database eco7): SIGNOFF PASS vpu_top: 30 passed (record not applicable in a recording run); figures as without --record"

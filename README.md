@@ -29,7 +29,7 @@ run m3-top-eco2-reroute (`make top-eco2`, `top-eco3` and `top-eco4`,
 scripts of commit `c173349`) and two of run m3-top-eco5 (`make top-eco5`
 and `top-eco6`, scripts of commit `7f090c2`, Makefile of `8a0e4c5`) and
 a wire-edit round of run m3-top-eco7 (`make top-eco7`, commit `54d575b`),
-signed off with `-D top_stage=eco7` at `54d575b`. The own checks ran on
+signed off with `--record` at `e72c598`. The own checks ran on
 the same files. Both levels are signed off (`SIGNOFF PASS`) and meet every
 one of the project's own targets; `signoff/pending` is empty.
 
@@ -56,7 +56,7 @@ one of the project's own targets; `signoff/pending` is empty.
 | mutants caught | 85% of 30, 70% of 20 in control logic | lane 96.7% and 95.0%; top 96.7% and 70.0% (survivors listed in the records) | m3-lane-route, m3-top-route |
 | gate-level simulation | every run from random and all-ones starts | 24 of 24 at each level, on both netlists | m3-lane-route, m3-top-route |
 | outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-lane-route, m3-top-eco7 |
-| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (29 checks passed in the recording run); vpu_top: SIGNOFF PASS (31 checks) | m3-lane-route, m3-top-eco7 |
+| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (29 checks passed in the recording run); vpu_top: SIGNOFF PASS (30 checks passed in the recording run) | m3-lane-route, m3-top-eco7 |
 
 ## Building
 
@@ -126,7 +126,7 @@ quiet in a reset, and catches the sign-off mutants above their bars; the
 four-state run of the top; the lane, routed to GDS and signed off
 (`SIGNOFF PASS vpu_lane: 29 passed` with `--record`), with its register files clocked with
 its registers (33.9 ps of skew inside the lane) and no trunk wire below M5;
-the top, routed to GDS and signed off (`SIGNOFF PASS vpu_top: 31 passed`,
+the top, routed to GDS and signed off (`SIGNOFF PASS vpu_top: 30 passed` with `--record`,
 setup +32.8 ps at SS and hold +3.9 ps at FF), which meets in flat timing
 the insertion delay (591.1 ps at SS), the skew across the hierarchy
 (67.9 ps) and hold in both modes, and whose rule report finds no trunk
