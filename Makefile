@@ -247,6 +247,7 @@ results:
 	$(MAKE) --no-print-directory top-eco5
 	$(MAKE) --no-print-directory top-eco6
 	$(MAKE) --no-print-directory top-eco7
+	$(MAKE) --no-print-directory views
 
 # the project's own checks on the routed levels; each runs, and any failure
 # fails the target

@@ -70,12 +70,12 @@ the sign-off checks `lock`, `design` and `bench` for both levels,
 `coverage` for both levels and `mutants` for the top; the lane through
 global placement; the flow gate, the floorplan and scan check and the rule
 report on the placed lane; `signoff run --early` on both levels; and the
-tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit 4bccd40, with an emptied environment, took 10 min 6 s (23 passed, 0 failed).
+tests that show each of the project's own checks failing on a bad input. A run on a clean checkout of commit e72c598, with an emptied environment and beside a 12-thread route, took 13 min 49 s (25 passed, 0 failed).
 
 | Command | Result |
 |---|---|
 | `make lane-place`, `make top-place` | each level through global placement (the top on the placed lane's views) |
-| `make results` | both levels to GDS: `lane-gds`, `lane-route-views`, `top-gds` and `top-eco` on 8 threads, `top-eco2` to `top-eco6` on 12, then `top-eco7` on 4 |
+| `make results` | both levels to GDS: `lane-gds`, `lane-route-views`, `top-gds` and `top-eco` on 8 threads, `top-eco2` to `top-eco6` on 12, `top-eco7` on 4, then `views`, whose LEF and Liberty sign-off compares with those under `views/` |
 | `make top-eco` | the top's first post-route repair, one corner a session, which routes the whole block again, then its final report, GDS and timing at each corner and mode (`TOP_STAGE=base` and `-D top_stage=base` select the flow's own result) |
 | `make top-eco2` to `top-eco5` | four rounds of a second post-route repair of the top, each from the result of the one before: edits in one session with WC and BC, the changed nets routed among held wires, then the whole block routed again within the gcells of that route (runs m3-top-eco2-reroute and m3-top-eco5); the fourth round reads the lane's timed views, asks 15 ps more hold at the lanes' inputs, moves the scale file's gate onto the nearer buffer of its tree level and lifts the clock trunk's guides onto M6 and M7 (`TOP_STAGE=eco` and `-D top_stage=eco` select the first repair) |
 | `make top-eco6` | a fifth round from the fourth that lifts the trunk's guides with one gcell around each pin, for the two stubs that the fourth left (run m3-top-eco5) |
