@@ -80,3 +80,5 @@ m3-top-eco7,vpu_top,6_3_eco7,32.8,,3.9,,0,,,"wire-edit round (make top-eco7, com
 m3-top-eco7,vpu_top,6_final7,32.8,,3.9,,0,5218.1,,"sign-off -D top_stage=eco7 at 54d575b: SIGNOFF PASS vpu_top: 31 passed; setup +32.8 ps SS; hold +3.9 FF, +14.6 TT, +22.7 SS, same in shift; ir 1.89% VDD 1.62% VSS; 270.1 mW"
 m3-top-eco7,vpu_top,checks7,16.0,,2.5,,,,,"make checks TOP_STAGE=eco7 CHECKS=build/checks_eco7: all 10 pass; flat setup +16.0 SS, hold +3.9 FF func, +2.5 FF shift; insertion 591.1 ps SS, skew 67.9 SS and 46.1 FF, cfg_clk 546.9; rules_top trunk wire below M6 0 (eco6: 1 segment, 5.2 um)"
 m3-top-eco7,vpu_top,6_final7,32.8,,3.9,,0,5218.1,,"sign-off --record at commit e72c598 (default database eco7): SIGNOFF PASS vpu_top: 30 passed (record not applicable in a recording run); figures as without --record"
+release-1.0,vpu_lane,6_final,16.0,,7.4,,0,2095.6,,"clean clone brought to df63b52, build emptied at the start: lane netlist, DEF and views byte-identical to the signed-off build; signoff run signoff/vpu_lane.toml -j 3 (make signoff's lane step): SIGNOFF PASS vpu_lane: 29 passed (lock not applicable without the locked limits beside the clone)"
+release-1.0,vpu_lane,6_final,16.0,,7.4,,0,2095.6,,"same build, locked limits linked beside the clone: signoff run signoff/vpu_lane.toml --release -j 3: SIGNOFF PASS vpu_lane: 30 passed; lock, rebuilt 4 of 4, record 16 of 16 pass"

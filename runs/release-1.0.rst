@@ -1,0 +1,49 @@
+release-1.0: the release run from a clean checkout (in progress)
+================================================================
+
+Release 1.0 is the commit whose clean checkout, with ``build/`` emptied,
+builds both levels with ``make results``, signs both off with ``make
+signoff`` (``SIGNOFF PASS``), passes the project's own checks (``make
+checks``) and then ``signoff run --release`` at both levels, with nothing
+open in ``signoff/pending``.
+
+The run
+-------
+
+A clone of the repository in a folder of its own under ``/var/cache``,
+with its ``build/`` a link to an empty folder beside it, started from
+commit ``4bccd40`` and was brought forward with ``git pull`` to ``e72c598``
+and ``df63b52`` while it built. Between those commits no file that the
+steps already run had read changed: the Makefile gained steps that come
+after them (the wire-edit round ``top-eco7`` and ``make views`` at the end
+of ``make results``) and the content stamps, new files serve the
+wire-edit round, and the top's sign-off configuration, views and the
+documents changed. The steps run since read the Makefile of ``df63b52``. The rebuild takes
+longer than one working session: a session's end stops it, and ``make
+results`` resumes it from the last stage that it saved.
+
+- ``make results``, lane: GDS, the ideal and timed views. The lane's
+  netlist, DEF and views came out byte-identical to those signed off
+  (``build/vpu_lane_route`` of the working build); ``make views-lane``
+  wrote LEF and Liberty byte-identical to those under ``views/vpu_lane``.
+- ``make results``, top: floorplan, placement, tree, global and detailed
+  route, final DEF and netlist byte-identical to try 17 of run
+  m3-top-route-17 (its SPEF differs only in its date line); the first
+  repair (``top-eco``, 73 min on 8 threads) and the second repair's first
+  round (``top-eco2``, 68 min on 12) gave final netlists and DEFs
+  byte-identical to the working build's.
+- Lane sign-off, the first command of ``make signoff`` (``signoff run
+  signoff/vpu_lane.toml``, here with ``-j 3``) on the clean build at
+  ``df63b52``: ``SIGNOFF PASS vpu_lane: 29 passed; not applicable: lock,
+  frozen, antenna, levels, faults``. The lock is not applicable there
+  because the clone's folder held no copy of the locked limits to compare.
+- The clone's folder was then given a link to the locked limits, as the
+  working checkout has, and ``signoff run signoff/vpu_lane.toml --release
+  -j 3`` ran on the same build: ``SIGNOFF PASS vpu_lane: 30 passed; not
+  applicable: frozen, antenna, levels, faults``, with the lock, the rebuilt
+  views (4 of 4) and the recorded figures (16 of 16) passing; setup +16.0
+  ps at SS, hold +7.4 ps, 33.1 mW.
+
+Still to run: the rounds ``top-eco3`` to ``top-eco7`` and ``make views``,
+the top's sign-off of ``make signoff``, ``make checks``, and ``signoff run
+signoff/vpu_top.toml --release``.
