@@ -100,3 +100,7 @@ the top's sign-off configuration) and the last step of ``make results``.
 where eco7 is the default: ``SIGNOFF PASS vpu_top: 30 passed; not
 applicable: frozen, antenna, faults, record``, with the same figures;
 ``runs/signoff.csv`` holds them.
+
+The rule deck samples a fifth of the die's 10 um windows in each run. A
+second draw on eco7 (``signoff run signoff/vpu_top.toml --only drc --seed
+2``) passed too, on another 125 windows: ``PASS drc 3 of 3 items``.
