@@ -170,7 +170,8 @@ repair that routes to zero violations and the spine trunk on M6 (run
 m3-top-route-17), with the second repair setup, hold and slew at every
 corner and the skew across the hierarchy (run m3-top-eco2-reroute), and
 with its fourth and fifth rounds the insertion delay and flat hold (run
-m3-top-eco5). The second repair's first form routed the changed nets
+m3-top-eco5), and the trunk wire below M6 with a wire edit on the routed
+database (run m3-top-eco7). The second repair's first form routed the changed nets
 among held special wiring and broke corner spacing against it (run
 m3-top-eco2); it now routes the whole block again as regular nets within
 the gcells of that route, which sign-off's routing and rule-deck checks
