@@ -30,9 +30,9 @@ results`` resumes it from the last stage that it saved.
   route, final DEF and netlist byte-identical to try 17 of run
   m3-top-route-17 (its SPEF differs only in its date line); the first
   repair (``top-eco``, 73 min on 8 threads) and the second repair's first
-  two rounds (``top-eco2``, 68 min on 12 threads, and ``top-eco3``, 66
-  min) gave final netlists and DEFs byte-identical to the working
-  build's.
+  three rounds (``top-eco2``, 68 min on 12 threads, ``top-eco3``, 66 min,
+  and ``top-eco4``, 65 min) gave final netlists and DEFs byte-identical
+  to the working build's.
 - Lane sign-off, the first command of ``make signoff`` (``signoff run
   signoff/vpu_lane.toml``, here with ``-j 3``) on the clean build at
   ``df63b52``: ``SIGNOFF PASS vpu_lane: 29 passed; not applicable: lock,
@@ -45,6 +45,6 @@ results`` resumes it from the last stage that it saved.
   views (4 of 4) and the recorded figures (16 of 16) passing; setup +16.0
   ps at SS, hold +7.4 ps, 33.1 mW.
 
-Still to run: the rounds ``top-eco4`` to ``top-eco7`` and ``make views``,
+Still to run: the rounds ``top-eco5`` to ``top-eco7`` and ``make views``,
 the top's sign-off of ``make signoff``, ``make checks``, and ``signoff run
 signoff/vpu_top.toml --release``.

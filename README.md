@@ -181,7 +181,7 @@ Release 1.0 is not made yet. Nothing is open, so the release waits only
 on its run (record runs/release-1.0, in progress: on a clean checkout the
 lane is rebuilt byte-identical and passes `signoff run --release`, and the
 top's rebuild has passed its first repair and the second repair's first
-two rounds, each byte-identical to the build signed off): `make results` and `make signoff` from a clean checkout with
+three rounds, each byte-identical to the build signed off): `make results` and `make signoff` from a clean checkout with
 `build/` emptied, the own checks on that build and `signoff run --release`
 at both levels. The rebuild covers both levels, the first repair, the five
 rounds of the second and the wire-edit round: detailed routing of the top
