@@ -411,14 +411,17 @@ top-eco: $(TOP_ECO)/6_final.gds
 
 # The repair rounds follow their scripts' content, not their dates: each
 # depends on a stamp that flow/common/content_stamp.sh rewrites only when
-# the content of its files changes.
+# the content of its files changes. Each also follows the routed database
+# of the stage before it, never that stage's GDS: the flow's gds target
+# merges the GDS again on every call (its rule names a phony target), and
+# the merged file, which carries its date, is then always newer.
 TOP_STAMPS = $(TOP_HOME)/stamps
 content_stamp = flow/common/content_stamp.sh
 .PHONY: FORCE
 $(TOP_STAMPS)/eco.stamp: FORCE
 	@$(content_stamp) $@ flow/vpu_top/route_eco.tcl flow/common/corner_report.tcl flow/sdc/vpu_top.func.sdc
 
-$(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.gds $(TOP_STAMPS)/eco.stamp
+$(TOP_ECO)/6_final.gds: $(TOP_BASE)/6_final.odb $(TOP_STAMPS)/eco.stamp
 	@mkdir -p $(TOP_ECO)
 	cp $(TOP_BASE)/6_final.odb $(TOP_ECO)/6_0_eco_in.odb
 	cp $(TOP_BASE)/6_1_fill.sdc $(TOP_ECO)/6_0_eco_in.sdc
@@ -471,7 +474,7 @@ $(TOP_STAMPS)/held.stamp: FORCE
 # with LIFT, the options of lift_guides.py, the trunk nets' guides are
 # lifted onto M6 and M7 away from their pins before the whole route
 define top_held_repair
-$(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.gds \
+$(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.odb \
 		$(TOP_STAMPS)/held.stamp $(if $(HELD_LIBS_$(1)),$(LANE_TIMED_VIEW_FILES))
 	@mkdir -p $(TOP_HOME)/results/asap7/vpu_top/$(1)
 	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.odb $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_2_eco_in.odb
@@ -560,7 +563,7 @@ WIRE_CORES := 4
 define top_wire_round
 $(TOP_STAMPS)/$(1).stamp: FORCE
 	@$$(content_stamp) $$@ flow/vpu_top/wire_edit_in.tcl flow/scripts/wire_edit.py $(3)
-$(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.gds \
+$(TOP_HOME)/results/asap7/vpu_top/$(1)/6_final.gds: $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.odb \
 		$(TOP_STAMPS)/$(1).stamp $(TOP_STAMPS)/held.stamp $(LANE_TIMED_VIEW_FILES)
 	@mkdir -p $(TOP_HOME)/results/asap7/vpu_top/$(1)
 	cp $(TOP_HOME)/results/asap7/vpu_top/$(2)/6_final.odb $(TOP_HOME)/results/asap7/vpu_top/$(1)/6_3_wires_in.odb
