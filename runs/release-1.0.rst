@@ -45,6 +45,25 @@ results`` resumes it from the last stage that it saved.
   views (4 of 4) and the recorded figures (16 of 16) passing; setup +16.0
   ps at SS, hold +7.4 ps, 33.1 mW.
 
+- A session's end stopped ``top-eco5`` in its whole-block detailed
+  route. Its folder was removed, and ``make results`` was started again
+  in the clone after pulling ``b7fc024`` (documents only). That second
+  ``make results`` merged the lane's GDS again, which the flow's gds
+  target does on every call because its rule names a phony target; the
+  merged file carries its date, so the top's base GDS was merged again
+  and ``top-eco`` started over, since each round followed the GDS of the
+  stage before it. It was stopped within five minutes. The files that it
+  had rewritten were compared with the working build's: copies and the
+  setup pass's database identical, the SPEF differing only in its date
+  line; the round's final files were untouched. Commit ``61a2465`` makes
+  each round follow the routed database of the stage before it instead;
+  it changes prerequisites only, no recipe. With it, ``make -n`` (stamps
+  held old) finds ``top-eco`` to ``top-eco4`` up to date, and without it
+  every round is remade. ``make results`` was started again at
+  ``61a2465``: it merged the lane's and the top's base GDS, wrote the
+  lane's ideal views again, found ``top-eco`` to ``top-eco4`` up to date
+  and began ``top-eco5`` from its start.
+
 Still to run: the rounds ``top-eco5`` to ``top-eco7`` and ``make views``,
 the top's sign-off of ``make signoff``, ``make checks``, and ``signoff run
 signoff/vpu_top.toml --release``.
