@@ -63,7 +63,9 @@ results`` resumes it from the last stage that it saved.
   ``61a2465``: it merged the lane's and the top's base GDS, wrote the
   lane's ideal views again, found ``top-eco`` to ``top-eco4`` up to date
   and began ``top-eco5`` from its start.
+- ``top-eco5`` (58 min on 12 threads from its edit session to its GDS):
+  final netlist and DEF byte-identical to the working build's.
 
-Still to run: the rounds ``top-eco5`` to ``top-eco7`` and ``make views``,
+Still to run: the rounds ``top-eco6`` and ``top-eco7`` and ``make views``,
 the top's sign-off of ``make signoff``, ``make checks``, and ``signoff run
 signoff/vpu_top.toml --release``.
