@@ -65,7 +65,13 @@ results`` resumes it from the last stage that it saved.
   and began ``top-eco5`` from its start.
 - ``top-eco5`` (58 min on 12 threads from its edit session to its GDS):
   final netlist and DEF byte-identical to the working build's.
+- ``top-eco6`` (63 min on 12 threads) and the wire-edit round ``top-eco7``
+  (4 min on 4 threads): final netlists and DEFs byte-identical to the
+  working build's; ``make results`` ended at 08:25 with ``make views``.
+- ``make views``: the LEF and the Liberty at WC, TC and BC of both levels
+  are byte-identical to those under ``views/``. The rule reports beside
+  them differ only in the two lines that name the build's absolute paths;
+  their counts are the same.
 
-Still to run: the rounds ``top-eco6`` and ``top-eco7`` and ``make views``,
-the top's sign-off of ``make signoff``, ``make checks``, and ``signoff run
-signoff/vpu_top.toml --release``.
+Still to run: ``make signoff`` and ``make checks`` on this build, and
+``signoff run --release`` at both levels.
