@@ -1,5 +1,5 @@
-release-1.0: the release run from a clean checkout (in progress)
-================================================================
+release-1.0: the release run from a clean checkout
+==================================================
 
 Release 1.0 is the commit whose clean checkout, with ``build/`` emptied,
 builds both levels with ``make results``, signs both off with ``make
@@ -73,5 +73,50 @@ results`` resumes it from the last stage that it saved.
   them differ only in the two lines that name the build's absolute paths;
   their counts are the same.
 
-Still to run: ``make signoff`` and ``make checks`` on this build, and
-``signoff run --release`` at both levels.
+- ``make checks`` on this build (6 min 36 s): all ten pass, with the
+  figures of the working build: flat setup +16.0 ps at SS, hold +3.9 ps
+  at FF in func and +2.5 ps in shift, ``clk`` insertion 591.1 ps, skew
+  across the hierarchy 67.9 ps at SS and 46.1 ps at FF, ``cfg_clk``
+  insertion 546.9 ps, no trunk wire below its layers at either level,
+  every scan chain shifted (8 in the lane, 72 in the top), the four-state
+  run and the bank read schedule (557,984 reads, 0 errors).
+- ``make signoff`` on this build, at ``61a2465``, with the locked limits
+  linked beside the clone (21 min 25 s on 8 threads)::
+
+    SIGNOFF PASS vpu_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS vpu_top: 31 passed; not applicable: frozen, antenna, faults
+
+  The top's figures: setup +32.8 ps and hold +3.9 ps (worst corner),
+  270.12 mW, static IR drop 1.89% on VDD and 1.62% on VSS; the lane's
+  setup +16.0 ps, hold +7.4 ps, 33.1 mW, IR drop 0.53% and 0.49%. The
+  lock, the rebuilt views (4 of 4 at each level), the outline goals and the
+  recorded figures (16 of 16 and 17 of 17) pass at both levels.
+- ``signoff run signoff/vpu_lane.toml --release -j 4`` on the same build
+  at ``61a2465``::
+
+    SIGNOFF PASS vpu_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+
+- ``signoff run signoff/vpu_top.toml --release -j 8`` on the same build
+  at ``61a2465`` (16 min 23 s)::
+
+    figures: bench_fp8_macs_per_lane_cycle=8 bench_bf16_macs_per_lane_cycle=4 synth_cells=22409 die_area_um2=59494 core_area_um2=58656 cell_area_um2=5218.1 wire_length_um=3.2927e+05 power_mw=270.12 period_ns=1.25 setup_slack_ns=0.032788 hold_slack_ns=0.003931 timed_endpoints=29852 exceptions=6 excepted_endpoints=8 max_delays_ns=0.5
+    SIGNOFF PASS vpu_top: 31 passed; not applicable: frozen, antenna, faults
+
+  Its mutant run caught 29 of 30 (96.7%, 2 others proved equivalent) and
+  14 of 20 in control logic (70%, the bar). The survivors, of the same
+  lines as the survivors of run m3-top-route: ``rtl/vpu_dpu.sv:258`` (``c_zero`` stuck at
+  1); ``rtl/vpu_lane_ctrl.sv:115``, ``:117`` (three mutants) and ``:66``,
+  extra register-file reads that reach no output, which the bench run by
+  sign-off does not see; ``scripts/read_schedule.sh``, which binds the bank
+  read monitor that this bench lacks, rejects in its test edits of those
+  three lines that force the same kind of extra read (not these exact
+  mutants); and ``rtl/vpu_csr.sv:62``, which no test catches. The rule deck ran on 125
+  of the 624 windows, as in every run.
+
+Release 1.0 is commit ``61a2465``, tagged ``v1.0``: ``make signoff``,
+``make checks`` and both ``--release`` runs ran on its checkout, and the
+build that they judged was made by ``make results`` from it and from the
+earlier commits named above, whose files read by the build differ from
+it only in the Makefile's steps that came later and in the prerequisites
+that ``61a2465`` changed. The commits after it change only this record,
+the README and the table of runs.

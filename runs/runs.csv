@@ -83,3 +83,5 @@ m3-top-eco7,vpu_top,6_final7,32.8,,3.9,,0,5218.1,,"sign-off --record at commit e
 release-1.0,vpu_lane,6_final,16.0,,7.4,,0,2095.6,,"clean clone brought to df63b52, build emptied at the start: lane netlist, DEF and views byte-identical to the signed-off build; signoff run signoff/vpu_lane.toml -j 3 (make signoff's lane step): SIGNOFF PASS vpu_lane: 29 passed (lock not applicable without the locked limits beside the clone)"
 release-1.0,vpu_lane,6_final,16.0,,7.4,,0,2095.6,,"same build, locked limits linked beside the clone: signoff run signoff/vpu_lane.toml --release -j 3: SIGNOFF PASS vpu_lane: 30 passed; lock, rebuilt 4 of 4, record 16 of 16 pass"
 m3-top-eco7,vpu_top,6_final7,,,,,0,,,"signoff run --only drc --seed 2 on eco7 (another draw of 125 of the 624 windows): PASS drc 3 of 3 items (SIGNOFF PARTIAL, other checks not run)"
+release-1.0,vpu_top,6_final7,32.8,,3.9,,0,5218.1,,"clean clone at 61a2465 (top-eco5 on from its start): top-eco5 to top-eco7 and make views byte-identical to the working build; make checks: all ten pass; make signoff: SIGNOFF PASS vpu_lane: 30 passed, SIGNOFF PASS vpu_top: 31 passed"
+release-1.0,vpu_lane,6_final,16.0,,7.4,,0,2095.6,,"same build at 61a2465: signoff run signoff/vpu_lane.toml --release -j 4: SIGNOFF PASS vpu_lane: 30 passed"

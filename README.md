@@ -30,7 +30,12 @@ scripts of commit `c173349`) and two of run m3-top-eco5 (`make top-eco5`
 and `top-eco6`, scripts of commit `7f090c2`, Makefile of `8a0e4c5`) and
 a wire-edit round of run m3-top-eco7 (`make top-eco7`, commit `54d575b`),
 signed off with `--record` at `e72c598`. The own checks ran on
-the same files. Both levels are signed off (`SIGNOFF PASS`) and meet every
+the same files. Release 1.0 is commit `61a2465`, tagged `v1.0` (run
+release-1.0): a clean checkout, with `build/` emptied, rebuilt both levels
+byte-identical to these (netlists, DEFs, LEF and Liberty), and `make
+signoff` (`SIGNOFF PASS vpu_lane: 30 passed`, `SIGNOFF PASS vpu_top: 31
+passed`), `make checks` and `signoff run --release` at both levels passed
+on that build with the figures below. Both levels are signed off (`SIGNOFF PASS`) and meet every
 one of the project's own targets; `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
@@ -146,7 +151,9 @@ m3-top-eco5).
 
 The top's repair rounds (`make top-eco` to `top-eco7`) follow their
 scripts' content, not their dates: each depends on a stamp that
-`flow/common/content_stamp.sh` rewrites only when the content changes.
+`flow/common/content_stamp.sh` rewrites only when the content changes, and
+on the routed database of the stage before it, never on that stage's GDS,
+which the flow merges again on every call.
 
 Found and fixed in run m3-top-eco5: the timing views of both levels had
 been written with ideal clocks, which leaves each level's tree out of every
@@ -177,15 +184,15 @@ m3-top-eco2); it now routes the whole block again as regular nets within
 the gcells of that route, which sign-off's routing and rule-deck checks
 pass.
 
-Release 1.0 is not made yet. Nothing is open, so the release waits only
-on its run (record runs/release-1.0, in progress: on a clean checkout the
-lane is rebuilt byte-identical and passes `signoff run --release`, and the
-top's rebuild has passed its first repair and the second repair's first
-three rounds, each byte-identical to the build signed off): `make results` and `make signoff` from a clean checkout with
-`build/` emptied, the own checks on that build and `signoff run --release`
-at both levels. The rebuild covers both levels, the first repair, the five
-rounds of the second and the wire-edit round: detailed routing of the top
-and of the first repair took 77 and 73 min (run m3-top-route-17), each of
-the fourth and fifth rounds about an hour from its edit session to its
-last corner report (run m3-top-eco5), so the rebuild takes longer than one
-working session and is resumed where it stopped.
+Release 1.0 is made: commit `61a2465`, tagged `v1.0` (record
+runs/release-1.0). From a clean checkout with `build/` emptied, `make
+results` rebuilt both levels, the first repair, the five rounds of the
+second and the wire-edit round byte-identical to the build signed off
+above; `make signoff` passed at both levels, the ten own checks passed,
+and `signoff run --release` passed at both levels with the lock, the
+rebuilt views and the recorded figures. The rebuild takes longer than one
+working session (detailed routing of the top and of the first repair
+about 75 min each, each round of the second repair about an hour), and
+`make results` resumes from the last stage that it saved: a repair round
+follows its scripts' content and the routed database of the stage before
+it, not their dates.
