@@ -626,7 +626,8 @@ $(LANE_SLEW_VIEW_FILES) &: $(LANE_ROUTE_RESULTS)/6_final.odb $(LANE_ROUTE_RESULT
 TOP_ONE_HOME ?= $(BUILD)/vpu_top_one
 TOP_ONE_FILES := $(filter-out $(LANE_VIEW_FILES) flow/vpu_top/trunk_guides.tcl,$(TOP_FILES)) \
 	$(LANE_SLEW_VIEW_FILES) flow/vpu_top/pre_final.tcl flow/vpu_top/one_pass.mk \
-	flow/vpu_top/clock_gates.tcl flow/vpu_top/trunk_lift.tcl flow/scripts/lift_guides.py
+	flow/vpu_top/port_buffers.tcl flow/vpu_top/clock_gates.tcl flow/vpu_top/trunk_room.tcl flow/vpu_top/trunk_lift.tcl \
+	flow/scripts/lift_guides.py flow/sdc/vpu_top.slew.sdc
 
 top_one_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/vpu_top/one_pass.mk \
@@ -641,8 +642,13 @@ top_one_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: top-one-inputs top-one-place top-one-cts top-one-grt top-one-route top-one-final
 
+# The flow reads one SDC: the mode's, then the slew limit on every pin,
+# joined here and rewritten only when its content changes.
 top-one-inputs: $(RULES) $(LANE_SLEW_VIEW_FILES)
 	@$(SYNC) $(abspath $(TOP_ONE_HOME))/inputs $(TOP_ONE_FILES)
+	@cat flow/sdc/vpu_top.func.sdc flow/sdc/vpu_top.slew.sdc | \
+	  cmp -s - $(abspath $(TOP_ONE_HOME))/vpu_top.one.sdc || \
+	  cat flow/sdc/vpu_top.func.sdc flow/sdc/vpu_top.slew.sdc > $(abspath $(TOP_ONE_HOME))/vpu_top.one.sdc
 
 top-one-place top-one-cts top-one-grt top-one-route: top-one-%: top-one-inputs
 	$(top_one_orfs) $*
@@ -652,7 +658,8 @@ top-one-final: top-one-inputs
 
 # post-route repair of the one-pass top
 # Rounds of flow/vpu_top/post_route.tcl, each from the result of the one
-# before, until a round finds the block met or POST_ROUTE_ROUNDS have run;
+# before, until a round finds the block met or POST_ROUTE_ROUNDS have
+# repaired and routed it (one more round then only times the last route);
 # then the final report, the GDS and the timing at each corner and mode.
 # It runs at a thread count of its own, since the route repeats exactly
 # only at a fixed count.
@@ -666,40 +673,35 @@ top_post_orfs = $(top_one_orfs) FLOW_VARIANT=post_route NUM_CORES=$(POST_ROUTE_C
 
 $(TOP_ONE_HOME)/stamps/post_route.stamp: FORCE
 	@$(content_stamp) $@ flow/vpu_top/post_route.tcl flow/common/corner_report.tcl flow/scripts/marker_classes.tcl \
-	  flow/scripts/held_def.py flow/vpu_top/held_route.tcl flow/vpu_top/held_reroute.tcl flow/vpu_top/held_apply.tcl
+	  flow/vpu_top/trunk_room.tcl flow/vpu_top/trunk_lift.tcl flow/scripts/lift_guides.py
 
 .PHONY: top-post-route
 top-post-route: $(TOP_POST)/6_final.gds
 
 $(TOP_POST)/6_final.gds: $(TOP_ONE_BASE)/6_final.odb $(TOP_ONE_HOME)/stamps/post_route.stamp \
-		$(addprefix $(TOP_ONE_INPUTS)/,setup.tcl vpu_top.func.sdc vpu_lane_WC.lib vpu_lane_BC.lib vpu_lane_TC.lib)
+		$(TOP_ONE_HOME)/vpu_top.one.sdc $(addprefix $(TOP_ONE_INPUTS)/,setup.tcl vpu_lane_WC.lib vpu_lane_BC.lib vpu_lane_TC.lib)
 	@mkdir -p $(TOP_POST)
 	rm -f $(TOP_POST)/6_4_post_*
 	cp $(TOP_ONE_BASE)/6_final.odb $(TOP_POST)/6_4_post_0.odb
 	round=1; \
-	while [ $$round -le $(POST_ROUTE_ROUNDS) ]; do \
+	while [ $$round -le $$(($(POST_ROUTE_ROUNDS) + 1)) ]; do \
 	  $(top_post_orfs) CORNERS='$(LANE_CORNERS_FLOW)' VPU_POST_ROUND=$$round VPU_POST_IN=6_4_post_$$((round - 1)) \
+	    VPU_POST_LAST=$$([ $$round -gt $(POST_ROUTE_ROUNDS) ] && echo 1 || echo 0) \
 	    VPU_POST_OUT=6_4_post_$$round RUN_LOG_NAME_STEM=6_4_post_$$round \
 	    RUN_SCRIPT=$(CURDIR)/flow/vpu_top/post_route.tcl run || exit 1; \
 	  status=$$(cat $(TOP_POST)/6_4_post_$$round.status) || exit 1; \
 	  echo "post-route round $$round: $$status"; \
 	  case "$$status" in \
-	    met*|unchanged*) cp $(TOP_POST)/6_4_post_$$round.odb $(TOP_POST)/6_1_fill.odb; break ;; \
+	    met*|unchanged*|missed*) break ;; \
 	  esac; \
-	  $(held_def) hold $(foreach lef,$(HELD_LEFS),--lef $(lef)) $(TOP_POST)/6_2_eco_edit.def \
-	    $(TOP_POST)/6_2_eco_nets.txt $(TOP_POST)/6_2_eco_cells.txt $(TOP_POST)/6_2_eco_held.def \
-	    $(TOP_POST)/6_2_eco_route.txt || exit 1; \
-	  $(top_post_orfs) RUN_LOG_NAME_STEM=6_4_post_$${round}_route RUN_SCRIPT=$(CURDIR)/flow/vpu_top/held_route.tcl run || exit 1; \
-	  $(held_def) splice $(TOP_POST)/6_2_eco_edit.def $(TOP_POST)/6_2_eco_routed.def $(TOP_POST)/6_2_eco_route.txt \
-	    $(TOP_POST)/6_2_eco_spliced.def || exit 1; \
-	  $(held_def) guides $(foreach lef,$(HELD_LEFS),--lef $(lef)) $(TOP_POST)/6_2_eco_spliced.def \
-	    $(TOP_POST)/6_2_eco_unrouted.def $(TOP_POST)/6_2_eco_guides.txt || exit 1; \
-	  $(top_post_orfs) RUN_LOG_NAME_STEM=6_4_post_$${round}_reroute RUN_SCRIPT=$(CURDIR)/flow/vpu_top/held_reroute.tcl run || exit 1; \
-	  $(top_post_orfs) RUN_LOG_NAME_STEM=6_4_post_$${round}_apply RUN_SCRIPT=$(CURDIR)/flow/vpu_top/held_apply.tcl run || exit 1; \
-	  cp $(TOP_POST)/6_1_fill.odb $(TOP_POST)/6_4_post_$$round.odb; \
-	  cp $(TOP_POST_REPORTS)/6_2_eco_check.rpt $(TOP_POST_REPORTS)/6_4_post_$${round}_check.rpt; \
 	  round=$$((round + 1)); \
-	done
+	done; \
+	last=$$(ls $(TOP_POST)/6_4_post_*.status | sort -V | tail -n 1); \
+	case "$$(cat $$last)" in \
+	  met*) ;; \
+	  *) echo "post-route: $$(basename $$last .status) is not met after $(POST_ROUTE_ROUNDS) rounds, see its log" ;; \
+	esac; \
+	cp $(TOP_POST)/$$(basename $$last .status).odb $(TOP_POST)/6_1_fill.odb
 	last=$$(ls $(TOP_POST)/6_4_post_*.status | sort -V | tail -n 1); \
 	  MARKER_DB=$(TOP_POST)/6_1_fill.odb MARKER_REPORT=$(TOP_POST_REPORTS)/$$(basename $$last .status)_check.rpt \
 	  openroad -no_splash -exit flow/scripts/marker_classes.tcl > $(TOP_POST)/6_4_post_markers.txt 2>&1 || \

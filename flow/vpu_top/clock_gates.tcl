@@ -143,4 +143,39 @@ proc vpu_buffers_off_straps {} {
 }
 vpu_buffers_off_straps
 
+# tree buffers off the die's side edges
+# The tree builder stacked cfg_clk's eight BUFx24 at the west edge, in the
+# die's first gcell column, among the AXI ports' pins, and the router ran
+# 6.4 um of their input net on M5 along the edge on two routes (one-pass
+# attempts 2 and 3). Each tree buffer within two gcells of the west or east
+# edge moves inward to that distance before the trim and its
+# legalisation, so that its net has M6 and M7 tracks beside the pins.
+proc vpu_buffers_off_edges {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clear [expr {round($::env(VPU_TRUNK_EDGE_CLEAR) * $dbu)}]
+  set die [$block getDieArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [$site getWidth]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {[$box xMin] < [$die xMin] + $clear} {
+      set x [expr {[$die xMin] + int(ceil(double($clear) / $step)) * $step}]
+    } elseif {[$box xMax] > [$die xMax] - $clear} {
+      set x [expr {[$die xMin] + int(floor(double([$die xMax] - $clear - [$box getDX] - [$die xMin]) / $step)) * $step}]
+    } else {
+      continue
+    }
+    $inst setLocation $x $y
+    incr moved
+  }
+  utl::info FLW 943 "$moved tree buffers moved off the die's side edges"
+}
+vpu_buffers_off_edges
+
 source $::env(VPU_INPUTS)/post_cts.tcl

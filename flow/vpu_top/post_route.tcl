@@ -1,7 +1,9 @@
 # One round of the top's post-route repair: the routed block is extracted
-# and timed at WC and BC, and repaired where it misses. A round that finds
-# nothing to repair writes its input, filled, and says so in its status
-# file, which ends the stage's loop.
+# and timed at WC and BC, against the SDC's slew limit on every pin too,
+# repaired where it misses, and routed again from global routing. A round
+# that finds nothing to repair, or the round after the stage's last
+# repair, writes its input, filled, and says so in its status file, which
+# ends the stage's loop.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -60,14 +62,6 @@ vpu_read_parasitics $spef
 # follow the stage (the corner reports and sign-off).
 set_false_path -hold -to [get_clocks cfg_clk]
 
-# slew limit on every pin
-# The lane's timing model gives its pins no slew limit, and the ports have
-# none either, so long nets into a lane or to a port went unchecked: up to
-# 686 ps at a lane pin at SS on release 1.0's top, and 1,047 ps at
-# scan_out[1] on the first one-pass route, where the cells allow 320 ps.
-# OpenSTA takes no pin here, so the cells' limit is set on the design.
-set_max_transition 320 [current_design]
-
 proc vpu_state {label} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
@@ -105,6 +99,12 @@ if {$routed_setup >= $setup_guard && $routed_hold >= $hold_guard &&
   vpu_fill_and_write
   vpu_status "met [format {%.1f %.1f} $routed_setup $routed_hold]"
   utl::info FLW 991 "round $round: timing met, nothing repaired"
+  exit
+}
+if {$::env(VPU_POST_LAST)} {
+  vpu_fill_and_write
+  vpu_status "missed [format {%.1f %.1f} $routed_setup $routed_hold]"
+  utl::warn FLW 989 "round $round: timing missed after the stage's last repair"
   exit
 }
 
@@ -300,52 +300,37 @@ dict for {name state} $before {
   }
 }
 
-# nets to route: those that lost their wires, and every net on a changed
-# cell
-set reroute [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[dict exists $wired [$net getName]] && [$net getWire] eq "NULL"} {
-    dict set reroute [$net getName] 1
-  }
-}
-foreach inst $changed {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set reroute [$net getName] 1
-    }
-  }
-}
-foreach name [dict keys $reroute] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 997 "round $round: [llength $changed] cells new, resized or moved, [dict size $reroute] nets to route"
-if {[dict size $reroute] == 0} {
+utl::info FLW 997 "round $round: [llength $changed] cells new, resized or moved"
+if {[llength $changed] == 0} {
   vpu_fill_and_write
   vpu_status "unchanged [format {%.1f %.1f} $routed_setup $routed_hold]"
   utl::warn FLW 998 "round $round: timing missed and nothing repaired"
   exit
 }
 
-# The changed nets are routed among held wires by the stage's next steps
-# (held_def.py, held_route.tcl, held_reroute.tcl, held_apply.tcl), which
-# read the edit from these files.
-set out [open $::env(RESULTS_DIR)/6_2_eco_nets.txt w]
-foreach name [lsort [dict keys $reroute]] {
-  puts $out $name
+# 5. the whole block routed again, from global routing
+# An incremental detailed route of the changed nets among the other nets'
+# wires read 370,788 violations at 30% of its first pass on release 1.0's
+# first route, so the round routes the block again from its repaired
+# placement, in this session and on the database alone: every regular
+# wire goes, the global route runs with the trunk's room as in the flow
+# (trunk_room.tcl), the trunk's guides are lifted (trunk_lift.tcl), and
+# the detailed router routes every net.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
-close $out
-set out [open $::env(RESULTS_DIR)/6_2_eco_cells.txt w]
-foreach inst $changed {
-  puts $out [$inst getName]
+source $::env(VPU_INPUTS)/trunk_room.tcl
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/$::env(VPU_POST_OUT)_congestion.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+write_guides $::env(RESULTS_DIR)/route.guide
+source $::env(VPU_INPUTS)/trunk_lift.tcl
+set arguments [list -output_drc $::env(REPORTS_DIR)/$::env(VPU_POST_OUT)_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-close $out
-write_db $::env(RESULTS_DIR)/6_2_eco_edit.odb
-write_def $::env(RESULTS_DIR)/6_2_eco_edit.def
-vpu_status "changed [format {%.1f %.1f} $routed_setup $routed_hold]"
+detailed_route {*}$arguments
+vpu_fill_and_write
+vpu_status "routed [format {%.1f %.1f} $routed_setup $routed_hold]"
