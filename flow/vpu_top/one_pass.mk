@@ -47,6 +47,8 @@ export VPU_TRUNK_STRAP_BANDS = 1
 export POST_GLOBAL_ROUTE_TCL = $(VPU_INPUTS)/trunk_lift.tcl
 export VPU_TRUNK_LIFT_ZONE = 1
 export VPU_TRUNK_LIFT_ROOM = 2
+# the rule report's stub under the trunk layers, for the post-route stage
+export VPU_TRUNK_STUB = 5
 
 $(VPU_RESULTS)/1_1_yosys_canonicalize.rtlil: $(VPU_INPUTS)/one_pass.mk
 $(VPU_RESULTS)/3_4_place_resized.odb: $(VPU_INPUTS)/port_buffers.tcl

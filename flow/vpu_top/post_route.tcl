@@ -91,11 +91,70 @@ proc vpu_fill_and_write {} {
   write_db $::output.odb
 }
 
+# trunk wire below the trunk layers
+# A trunk net is a clock net whose loads are all buffers or inverters, as
+# in the rule report, which allows it stubs of 5 um below M6. Where the
+# global router found no room on M6 and M7 for a trunk net with the tree's
+# double-spacing rule, it dropped the rule for that net and the detailed
+# router, which keeps it, ran the net below M6 (every such segment of the
+# first three one-pass routes was on one of those nets). Such a net loses
+# the rule for the round's route, so that it takes the tracks that the
+# global router finds for it; the coupling that it then has is read from
+# the extraction of the stage's result in the run's record.
+proc vpu_low_trunk {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set stub [expr {round($::env(VPU_TRUNK_STUB) * $dbu)}]
+  set level [[$tech findLayer M6] getRoutingLevel]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set trunk 1
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] || [[$term getMTerm] getSigType] eq "CLOCK"} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[[$term getInst] getMaster] getName]]} {
+          set trunk 0
+          break
+        }
+      }
+    }
+    if {!$trunk} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set low 0
+    while {!$low && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] < $level &&
+            max([$shape getDX], [$shape getDY]) > $stub} {
+          set low 1
+          break
+        }
+      }
+    }
+    if {$low} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set low_trunk [vpu_low_trunk]
+utl::info FLW 979 "round $round: [llength $low_trunk] trunk nets with wire below M6 over $::env(VPU_TRUNK_STUB) um"
+
 # done when setup, hold, slew and capacitance are met with the stage's
-# guard against the difference of this extraction and sign-off's
+# guard against the difference of this extraction and sign-off's, and the
+# trunk keeps to its layers
 lassign [vpu_state "routed"] routed_setup routed_hold slews caps
-if {$routed_setup >= $setup_guard && $routed_hold >= $hold_guard &&
-    $slews == 0 && $caps == 0} {
+set timing_met [expr {$routed_setup >= $setup_guard && $routed_hold >= $hold_guard &&
+  $slews == 0 && $caps == 0}]
+if {$timing_met && [llength $low_trunk] == 0} {
   vpu_fill_and_write
   vpu_status "met [format {%.1f %.1f} $routed_setup $routed_hold]"
   utl::info FLW 991 "round $round: timing met, nothing repaired"
@@ -120,168 +179,171 @@ foreach net [$block getNets] {
   }
 }
 
-# 1. hold buffers on setup misses
-# Each is sized to the cell that gives its worst path through the best
-# setup while its hold stays above the margin.
-proc vpu_through {inst side} {
-  set path [lindex [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay $side -sort_by_slack] 0]
-  if {$path eq ""} {
-    return 1e6
-  }
-  return [get_property $path slack]
-}
-set holds [dict create]
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set pin [get_full_name [get_property $point pin]]
-    if {[regexp {^(hold[0-9]+)/[^/]+$} $pin -> name]} {
-      dict set holds $name 1
+# repairs, when timing misses
+if {!$timing_met} {
+  # 1. hold buffers on setup misses
+  # Each is sized to the cell that gives its worst path through the best
+  # setup while its hold stays above the margin.
+  proc vpu_through {inst side} {
+    set path [lindex [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay $side -sort_by_slack] 0]
+    if {$path eq ""} {
+      return 1e6
     }
+    return [get_property $path slack]
   }
-}
-set sized 0
-foreach name [dict keys $holds] {
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  regexp {_ASAP7_75t_(\w+)$} $master -> vt
-  set best $master
-  set best_setup [vpu_through $inst max]
-  foreach cell {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2} {
-    set candidate ${cell}_ASAP7_75t_$vt
-    if {[[ord::get_db] findMaster $candidate] eq "NULL" || $candidate eq $master} {
-      continue
-    }
-    replace_cell $name $candidate
-    set setup [vpu_through $inst max]
-    if {[vpu_through $inst min] >= $hold_margin && $setup > $best_setup} {
-      set best $candidate
-      set best_setup $setup
-    }
-  }
-  replace_cell $name $best
-  if {$best ne $master} {
-    incr sized
-  }
-}
-utl::info FLW 992 "round $round: $sized of [dict size $holds] hold buffers on setup misses sized down"
-
-# 2. setup by sizing on the worst path
-# replace_cell rather than repair_timing: after the extraction is read, the
-# resizer's setup repair works through the global router's incremental
-# mode, which stops on its first resize without a global route (signal 11
-# in GlobalRouter::addDirtyNet). Clock cells are left alone, so that the
-# trunk keeps its wires.
-proc vpu_sizes {master} {
-  if {![regexp {^([A-Za-z0-9]+?)x([0-9]+[a-z]*)_ASAP7_75t_([A-Z]+)$} $master -> base drive vt]} {
-    return {}
-  }
-  set sizes {}
-  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
-    set name [get_name $lib_cell]
-    if {$name ne $master && [regexp "^${base}x\[0-9\]+\[a-z\]*_ASAP7_75t_$vt\$" $name] &&
-        [[ord::get_db] findMaster $name] ne "NULL"} {
-      lappend sizes $name
-    }
-  }
-  return [lsort -unique $sizes]
-}
-proc vpu_on_clock {inst} {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-set upsized 0
-for {set step 0} {$step < $sizing_steps} {incr step} {
-  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-  set worst [get_property $path slack]
-  if {$worst >= $setup_margin} {
-    break
-  }
-  set names {}
-  foreach point [get_property $path points] {
-    set pin [get_full_name [get_property $point pin]]
-    if {[regexp {^(.*)/[^/]+$} $pin -> name] && ![regexp {^hold[0-9]+$} $name] && $name ni $names} {
-      lappend names $name
-    }
-  }
-  set best {}
-  set best_slack $worst
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] ||
-        [vpu_on_clock $inst]} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    foreach candidate [vpu_sizes $master] {
-      replace_cell $name $candidate
-      set setup [vpu_through $inst max]
-      set global [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
-      if {[vpu_through $inst min] >= $hold_margin && $setup > $best_slack && $global >= $worst} {
-        set best [list $name $candidate $master]
-        set best_slack $setup
+  set holds [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_full_name [get_property $point pin]]
+      if {[regexp {^(hold[0-9]+)/[^/]+$} $pin -> name]} {
+        dict set holds $name 1
       }
     }
-    replace_cell $name $master
   }
-  if {$best eq {}} {
-    utl::warn FLW 993 [format "round %s: no size on the worst path mends its setup (%.1f ps)" $round $worst]
-    break
-  }
-  lassign $best name candidate master
-  replace_cell $name $candidate
-  incr upsized
-  utl::info FLW 994 [format "round %s: setup %.1f ps, %s %s -> %s, %.1f ps through it" $round $worst $name \
-    $master $candidate $best_slack]
-}
-utl::info FLW 995 "round $round: $upsized cells sized for setup"
-
-# replace_cell leaves the estimator out of step (EST-0104 in repair_design)
-estimate_parasitics -placement
-vpu_read_parasitics $spef
-vpu_state "after sizing"
-
-# 3. slew and capacitance
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-
-# 4. hold
-repair_timing -hold -hold_margin $hold_margin -verbose
-vpu_port_hold_buffers
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location status
-    if {[$inst getLocation] ne $location} {
-      $inst setLocation {*}$location
-      $inst setPlacementStatus $status
+  set sized 0
+  foreach name [dict keys $holds] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    regexp {_ASAP7_75t_(\w+)$} $master -> vt
+    set best $master
+    set best_setup [vpu_through $inst max]
+    foreach cell {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2} {
+      set candidate ${cell}_ASAP7_75t_$vt
+      if {[[ord::get_db] findMaster $candidate] eq "NULL" || $candidate eq $master} {
+        continue
+      }
+      replace_cell $name $candidate
+      set setup [vpu_through $inst max]
+      if {[vpu_through $inst min] >= $hold_margin && $setup > $best_setup} {
+        set best $candidate
+        set best_setup $setup
+      }
+    }
+    replace_cell $name $best
+    if {$best ne $master} {
+      incr sized
     }
   }
-}
-vpu_state "after hold repair"
+  utl::info FLW 992 "round $round: $sized of [dict size $holds] hold buffers on setup misses sized down"
 
-# legalise the new and resized cells only
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location status
-    if {[[$inst getMaster] getName] eq $master && $status in {PLACED LOCKED}} {
-      $inst setPlacementStatus LOCKED
+  # 2. setup by sizing on the worst path
+  # replace_cell rather than repair_timing: after the extraction is read, the
+  # resizer's setup repair works through the global router's incremental
+  # mode, which stops on its first resize without a global route (signal 11
+  # in GlobalRouter::addDirtyNet). Clock cells are left alone, so that the
+  # trunk keeps its wires.
+  proc vpu_sizes {master} {
+    if {![regexp {^([A-Za-z0-9]+?)x([0-9]+[a-z]*)_ASAP7_75t_([A-Z]+)$} $master -> base drive vt]} {
+      return {}
+    }
+    set sizes {}
+    foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+      set name [get_name $lib_cell]
+      if {$name ne $master && [regexp "^${base}x\[0-9\]+\[a-z\]*_ASAP7_75t_$vt\$" $name] &&
+          [[ord::get_db] findMaster $name] ne "NULL"} {
+        lappend sizes $name
+      }
+    }
+    return [lsort -unique $sizes]
+  }
+  proc vpu_on_clock {inst} {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set upsized 0
+  for {set step 0} {$step < $sizing_steps} {incr step} {
+    set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+    set worst [get_property $path slack]
+    if {$worst >= $setup_margin} {
+      break
+    }
+    set names {}
+    foreach point [get_property $path points] {
+      set pin [get_full_name [get_property $point pin]]
+      if {[regexp {^(.*)/[^/]+$} $pin -> name] && ![regexp {^hold[0-9]+$} $name] && $name ni $names} {
+        lappend names $name
+      }
+    }
+    set best {}
+    set best_slack $worst
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] ||
+          [vpu_on_clock $inst]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      foreach candidate [vpu_sizes $master] {
+        replace_cell $name $candidate
+        set setup [vpu_through $inst max]
+        set global [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
+        if {[vpu_through $inst min] >= $hold_margin && $setup > $best_slack && $global >= $worst} {
+          set best [list $name $candidate $master]
+          set best_slack $setup
+        }
+      }
+      replace_cell $name $master
+    }
+    if {$best eq {}} {
+      utl::warn FLW 993 [format "round %s: no size on the worst path mends its setup (%.1f ps)" $round $worst]
+      break
+    }
+    lassign $best name candidate master
+    replace_cell $name $candidate
+    incr upsized
+    utl::info FLW 994 [format "round %s: setup %.1f ps, %s %s -> %s, %.1f ps through it" $round $worst $name \
+      $master $candidate $best_slack]
+  }
+  utl::info FLW 995 "round $round: $upsized cells sized for setup"
+
+  # replace_cell leaves the estimator out of step (EST-0104 in repair_design)
+  estimate_parasitics -placement
+  vpu_read_parasitics $spef
+  vpu_state "after sizing"
+
+  # 3. slew and capacitance
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+  # 4. hold
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  vpu_port_hold_buffers
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location status
+      if {[$inst getLocation] ne $location} {
+        $inst setLocation {*}$location
+        $inst setPlacementStatus $status
+      }
     }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
-  }
-}
-check_placement -verbose
+  vpu_state "after hold repair"
 
+  # legalise the new and resized cells only
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location status
+      if {[[$inst getMaster] getName] eq $master && $status in {PLACED LOCKED}} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+  }
+  check_placement -verbose
+
+}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -301,7 +363,11 @@ dict for {name state} $before {
 }
 
 utl::info FLW 997 "round $round: [llength $changed] cells new, resized or moved"
-if {[llength $changed] == 0} {
+foreach net $low_trunk {
+  $net setNonDefaultRule NULL
+  utl::info FLW 978 "round $round: [$net getName] routed without the double-spacing rule"
+}
+if {[llength $changed] == 0 && [llength $low_trunk] == 0} {
   vpu_fill_and_write
   vpu_status "unchanged [format {%.1f %.1f} $routed_setup $routed_hold]"
   utl::warn FLW 998 "round $round: timing missed and nothing repaired"
