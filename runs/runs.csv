@@ -93,3 +93,9 @@ top-one-pass-2,vpu_top,6_final,52.6,0,,0,0,5035.3,32887,"commit cc2c67b, build/v
 top-one-pass-2,vpu_top,6_4_post_1,41.7,,-39.8,,0,,,"post-route round 1 at WC and BC: 649 hold endpoints, 46 slew misses with the cells' 320 ps on every pin; 72 slew buffers, 109 hold buffers, 6 slew misses left; held route of 2280 nets to 0, whole-block reroute 8782/915/.../2/0; router's check 466 markers"
 top-one-pass-2,vpu_top,6_4_post_2,3.9,,-1.4,,,,,"post-route round 2 on round 1's route: 6 slew misses left by repair_design; sizing to +24.3 ps setup and hold repair to +12.0 ps on estimates, 188 nets changed; stage not finished (session end)"
 top-one-pass-3,vpu_top,6_final,,,,0,0,,,"commit 3d25af8 tree-stage hook, build/vpu_top_one3 from the second attempt's placement: 248 tree buffers moved off the M6 strap rows before the trim (skew 69.1 ps on estimates); detailed route 10320/1035/577/5/0 in 76 min; rule report: 6 trunk segments below M6 (34.6 um, 5.1 to 6.4 um): runs between moved pins still in gcells whose M6 tracks the strap pair takes, lifted in place; no post-route stage"
+top-one-grt-a,vpu_top,5_1_grt,,,,0,,,,"global route alone from the third attempt's tree stage (build/vpu_top_ga, commit 4718ce6 scripts): M6 and M7 derated 10% instead of the platform's 25%; the router dropped the double-spacing rule of 8 trunk nets (23 with 25%); 38 trunk nets lifted (906 gcells)"
+top-one-grt-b,vpu_top,5_1_grt,,,,0,,,,"as top-one-grt-a, with the bands under the M6 and M7 straps given no capacity (29 and 74 bands): rule dropped on 8 trunk nets; 40 nets lifted (973 gcells)"
+top-one-grt-c,vpu_top,5_1_grt,,,,0,,,,"as top-one-grt-b with no derate on M6 and M7: rule dropped on 5 trunk nets; 21 nets lifted (432 gcells); the settings of the fourth attempt"
+top-one-pass-4,vpu_top,4_1_cts,39.7,,-68.4,,,,,"commit 4718ce6, build/vpu_top_one4 from synthesis with the SDC's 320 ps slew limit on every pin: 8 scan output buffers moved beside their ports before the resizer (up to 274.5 um), 3 clock gates moved, 260 tree buffers off the M6 straps, 42 off the die's side edges; hold repair stopped at -68.4 ps (op_data[13] into the operation queue's slots at BC, 63 hold buffers; 412 ps of setup slack on that path); placement estimates"
+top-one-pass-4,vpu_top,5_1_grt,,,,0,,,,"M6 and M7 without derate and strap bands without capacity: no overflow; the router dropped the double-spacing rule of 1 trunk net (23 to 28 on the first three attempts); 416 trunk nets, 25 lifted (486 gcells)"
+top-one-pass-4,vpu_top,6_final,23.2,0,,0,0,45158.6,32775,"detailed route 9230/1016/417/2/0 in 61 min at 8 threads beside another route on 6; 5717 hold buffers in the netlist (release 1.0: 8108); rule report: 2 trunk segments below M6 (19.8 um): cfg_clk's input net on M5 for 5.7 um along its buffers' column 1.3 um from the west edge, and clknet_0_vpu_clock_flops_1_3_out on M4 for 14.1 um at y 75.94 um, under the strap pair, where the global router had its guide (the strap bands' region adjustment had only repeated the tracks that the straps block, see record); flow's own session"

@@ -208,6 +208,52 @@ has to move such gcells to the nearest row with free M6 tracks as well as
 up, as the first route's band guides did for the spine. The post-route
 stage was not run on this attempt.
 
+Cause read at global routing
+----------------------------
+
+The global router routes the trunk nets on M6 and M7 alone. On all three
+attempts its log shows overflow on those layers in its last iterations,
+which it removed by dropping the tree's double-spacing rule on 23 to 28
+trunk nets (``GRT-0273``), nearly all of them the roots of the column
+entries' gated trees, which run side by side along the spine. The
+detailed router keeps the rule, found no room on M6 for those nets where
+the global router had planned them without it, and left their guides:
+every trunk segment below M6 of the three routes but cfg_clk's (3 of 3,
+3 of 4 and 4 of 6) was on a net whose rule the global router had dropped.
+The guides that the lift moved were also, in part, in gcell rows under an
+M6 strap pair: the global router counts the one or two tracks that such a
+row keeps beside the pair, which a double-spaced wire cannot use (column
+0's entry 0 on the third route: a guide along y 75.81 to 76.38 um, under
+the pair at 75.969 to 76.641 um).
+
+Global routing alone, from the third attempt's tree stage, with the
+platform's derate of 25% on M6 and M7 lowered and the strap bands' capacity
+removed (``flow/vpu_top/trunk_room.tcl``; runs top-one-grt-a to -c):
+
+=======================================  ===============  ==================
+M6 and M7 at global routing              rule dropped on  trunk nets lifted
+=======================================  ===============  ==================
+25% derate (third attempt)               23 nets          50 (1,659 gcells)
+10% derate                               8 nets           38 (906 gcells)
+10% derate, strap bands without room     8 nets           40 (973 gcells)
+no derate, strap bands without room      5 nets           21 (432 gcells)
+=======================================  ===============  ==================
+
+M6 and M7 carry no cell pins, and their reserved fifth is already out of
+the track set, so the derate that the platform sets for pin access on
+every layer is not needed on them.
+
+cfg_clk's segment is another cause: its eight BUFx24 stood in the die's
+first gcell column at the west edge, among the AXI ports' pins, and the
+router ran their input net on M5 along the edge.
+
+And the six slew misses that the second attempt's post-route repair left
+were all at ``scan_out`` ports: the scan stitch creates each port's buffer
+at its chain's last flop, after global placement, so a BUFx3 drove up to
+271 um of wire to the port on the west edge (1,065.6 ps at
+``scan_out[1]``). The resizer holds a port to no limit of its own and
+left them.
+
 State and next attempt
 ----------------------
 
