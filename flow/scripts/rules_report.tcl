@@ -242,19 +242,45 @@ foreach net [$block getNets] {
     continue
   }
   incr trunk_nets
+  # A straight run is measured whole: the database may hold it as several
+  # pieces, split where other wires of the net join it (an extraction
+  # splits them so), and each piece can be under the stub.
+  set runs [dict create]
   foreach shape $shapes {
     lassign $shape layer xmin ymin xmax ymax is_via
-    if {$is_via} {
+    if {$is_via || [[$tech findLayer $layer] getRoutingLevel] >= $trunk_level} {
       continue
     }
-    if {[[$tech findLayer $layer] getRoutingLevel] < $trunk_level} {
-      set length [expr {max($xmax - $xmin, $ymax - $ymin)}]
+    if {$xmax - $xmin >= $ymax - $ymin} {
+      dict lappend runs [list $layer h $ymin $ymax] [list $xmin $xmax]
+    } else {
+      dict lappend runs [list $layer v $xmin $xmax] [list $ymin $ymax]
+    }
+  }
+  dict for {track spans} $runs {
+    lassign $track layer direction across_min across_max
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+      if {[llength $merged] > 0 && [lindex $span 0] <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $span 1], [lindex $merged end 1])}]
+      } else {
+        lappend merged $span
+      }
+    }
+    foreach run $merged {
+      lassign $run low high
+      set length [expr {$high - $low}]
       if {$length > $stub} {
         incr trunk_low_shapes
         incr trunk_low_wire $length
         if {[llength $trunk_examples] < 5} {
+          if {$direction eq "h"} {
+            set at [list $low $across_min]
+          } else {
+            set at [list $across_min $low]
+          }
           lappend trunk_examples [format "%s %s %.1f um at (%.2f, %.2f)" [$net getName] $layer \
-            [expr {double($length) / $dbu}] [expr {double($xmin) / $dbu}] [expr {double($ymin) / $dbu}]]
+            [expr {double($length) / $dbu}] [expr {double([lindex $at 0]) / $dbu}] [expr {double([lindex $at 1]) / $dbu}]]
         }
       }
     }

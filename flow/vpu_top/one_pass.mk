@@ -34,12 +34,12 @@ export HOLD_SLACK_MARGIN = 15
 
 # global route
 # Before it, the trunk layers lose the platform's derate for pin access
-# and the bands under their straps lose their capacity
+# and the gcell rows and columns under their straps lose their capacity
 # (flow/vpu_top/trunk_room.tcl), so that the router finds room for the
 # trunk's double-spaced wires on M6 and M7 where the detailed router will.
 export PRE_GLOBAL_ROUTE_TCL = $(VPU_INPUTS)/trunk_room.tcl
 export VPU_TRUNK_ADJUSTMENT = 0
-export VPU_TRUNK_STRAP_BANDS = 1
+export VPU_TRUNK_MIN_TRACKS = 2
 # The trunk's guides go onto M6 and M7 away from their pins, with the two
 # layers opened two gcells around them, so that the detailed router keeps
 # the trunk off M1 to M5 (65 segments below M6 in release 1.0 before its

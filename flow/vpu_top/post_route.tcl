@@ -28,6 +28,65 @@ set setup_margin 24
 set hold_margin 12
 set sizing_steps 20
 
+# trunk wire below the trunk layers
+# A trunk net is a clock net whose loads are all buffers or inverters, as
+# in the rule report, which allows it stubs of 5 um below M6. Where the
+# global router found no room on M6 and M7 for a trunk net with the tree's
+# double-spacing rule, it dropped the rule for that net and the detailed
+# router, which keeps it, ran the net below M6 (every such segment of the
+# first three one-pass routes was on one of those nets). Such a net loses
+# the rule for the round's route, so that it takes the tracks that the
+# global router finds for it; the coupling that it then has is read from
+# the extraction of the stage's result in the run's record. The wires are
+# read as the router left them: the extraction below splits them where
+# other wires join them, into pieces that can each be under the stub.
+proc vpu_low_trunk {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set stub [expr {round($::env(VPU_TRUNK_STUB) * $dbu)}]
+  set level [[$tech findLayer M6] getRoutingLevel]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set trunk 1
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] || [[$term getMTerm] getSigType] eq "CLOCK"} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[[$term getInst] getMaster] getName]]} {
+          set trunk 0
+          break
+        }
+      }
+    }
+    if {!$trunk} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set low 0
+    while {!$low && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] < $level &&
+            max([$shape getDX], [$shape getDY]) > $stub} {
+          set low 1
+          break
+        }
+      }
+    }
+    if {$low} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set low_trunk [vpu_low_trunk]
+utl::info FLW 979 "round $round: [llength $low_trunk] trunk nets with wire below M6 over $::env(VPU_TRUNK_STUB) um"
+
 # parasitics
 # The block is extracted as the final report extracts it. A placement
 # estimate goes in first, so that the resizer has a source for the nets
@@ -91,62 +150,6 @@ proc vpu_fill_and_write {} {
   write_db $::output.odb
 }
 
-# trunk wire below the trunk layers
-# A trunk net is a clock net whose loads are all buffers or inverters, as
-# in the rule report, which allows it stubs of 5 um below M6. Where the
-# global router found no room on M6 and M7 for a trunk net with the tree's
-# double-spacing rule, it dropped the rule for that net and the detailed
-# router, which keeps it, ran the net below M6 (every such segment of the
-# first three one-pass routes was on one of those nets). Such a net loses
-# the rule for the round's route, so that it takes the tracks that the
-# global router finds for it; the coupling that it then has is read from
-# the extraction of the stage's result in the run's record.
-proc vpu_low_trunk {} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set dbu [$block getDbUnitsPerMicron]
-  set stub [expr {round($::env(VPU_TRUNK_STUB) * $dbu)}]
-  set level [[$tech findLayer M6] getRoutingLevel]
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set trunk 1
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal] || [[$term getMTerm] getSigType] eq "CLOCK"} {
-        if {![regexp {^(BUF|INV|CKINV|HB)} [[[$term getInst] getMaster] getName]]} {
-          set trunk 0
-          break
-        }
-      }
-    }
-    if {!$trunk} {
-      continue
-    }
-    set paths [odb::dbWirePathItr]
-    $paths begin [$net getWire]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set low 0
-    while {!$low && [$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] < $level &&
-            max([$shape getDX], [$shape getDY]) > $stub} {
-          set low 1
-          break
-        }
-      }
-    }
-    if {$low} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-set low_trunk [vpu_low_trunk]
-utl::info FLW 979 "round $round: [llength $low_trunk] trunk nets with wire below M6 over $::env(VPU_TRUNK_STUB) um"
 
 # done when setup, hold, slew and capacitance are met with the stage's
 # guard against the difference of this extraction and sign-off's, and the

@@ -10,6 +10,11 @@ if {$grid eq "NULL"} {
 }
 set xs [$grid getGridX]
 set ys [$grid getGridY]
+# trunk_room.tcl worked the grid out ahead of the router
+if {[info exists ::vpu_trunk_tile] && ([lindex $xs 0] != 0 || [lindex $ys 0] != 0 ||
+    [lindex $xs 1] - [lindex $xs 0] != $::vpu_trunk_tile || [lindex $ys 1] - [lindex $ys 0] != $::vpu_trunk_tile)} {
+  utl::error FLW 979 "trunk lift: the router's gcell grid is not the one that trunk_room.tcl worked out ($::vpu_trunk_tile)"
+}
 set die [$block getDieArea]
 set trunk_file $::env(RESULTS_DIR)/5_1_grt_trunk.txt
 set out [open $trunk_file w]

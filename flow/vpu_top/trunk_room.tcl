@@ -14,16 +14,42 @@ source $::env(VPU_INPUTS)/pre_stage.tcl
 set_global_routing_layer_adjustment M6-M7 $::env(VPU_TRUNK_ADJUSTMENT)
 
 # 2. rows and columns under the straps
-# An M6 strap pair takes 0.67 um of every 5.4 um; the gcell rows that it
-# covers keep one or two tracks between the pair and the next row, which
-# the global router counts and a double-spaced wire cannot use. The bands
-# that a pair of straps covers, widened by the layer's spacing to a
-# double-spaced wire, get no capacity on their layer (M7 likewise, across).
+# An M6 strap pair takes 0.67 um of every 5.4 um, and the global router
+# counts the one or two tracks that a gcell row under a pair keeps beside
+# it, which a double-spaced wire cannot use: on the fourth attempt it ran
+# a trunk net's guide along such a row for 15 um and the detailed router
+# put the wire on M4 there. Each gcell row (M6) or column (M7) with fewer
+# than VPU_TRUNK_MIN_TRACKS tracks that a double-spaced wire can use beside
+# the straps gets no capacity on that layer. Region adjustments count
+# whole gcells only where the region covers them, so the gcell grid is
+# worked out here as the global router makes it: 15 times the middle of
+# the mean track pitches of M2, M3 and M4, made even, from the die's
+# origin. trunk_lift.tcl checks it against the router's grid.
+proc vpu_mean_pitch {layer_name} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    utl::error FLW 985 "trunk room: no tracks on $layer_name"
+  }
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  return [expr {([lindex $tracks end] - [lindex $tracks 0]) / ([llength $tracks] - 1)}]
+}
+set pitches [lsort -integer [list [vpu_mean_pitch M2] [vpu_mean_pitch M3] [vpu_mean_pitch M4]]]
+set pitch [lindex $pitches 1]
+set ::vpu_trunk_tile [expr {15 * ($pitch - $pitch % 2)}]
+
 proc vpu_strap_bands {layer_name} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-  set spans {}
+  # a double-spaced wire's centre keeps twice the spacing and half its
+  # width from a strap
+  set room [expr {2 * [$layer getSpacing] + [$layer getWidth] / 2}]
+  set bands {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       continue
@@ -34,49 +60,77 @@ proc vpu_strap_bands {layer_name} {
           continue
         }
         if {$horizontal} {
-          lappend spans [list [$box yMin] [$box yMax]]
+          lappend bands [list [expr {[$box yMin] - $room}] [expr {[$box yMax] + $room}]]
         } else {
-          lappend spans [list [$box xMin] [$box xMax]]
+          lappend bands [list [expr {[$box xMin] - $room}] [expr {[$box xMax] + $room}]]
         }
       }
     }
   }
-  set room [expr {2 * [$layer getSpacing] + [$layer getWidth] / 2}]
-  set bands {}
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span low high
-    set low [expr {$low - $room}]
-    set high [expr {$high + $room}]
-    if {[llength $bands] > 0 && $low <= [lindex $bands end 1]} {
-      lset bands end 1 [expr {max($high, [lindex $bands end 1])}]
-    } else {
-      lappend bands [list $low $high]
-    }
-  }
-  return $bands
+  return [lsort -unique $bands]
 }
 
-if {$::env(VPU_TRUNK_STRAP_BANDS)} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  foreach layer_name {M6 M7} {
-    set bands [vpu_strap_bands $layer_name]
-    if {[llength $bands] == 0} {
-      utl::error FLW 983 "trunk room: no strap on $layer_name"
+proc vpu_free_tracks {tracks low high bands} {
+  set free 0
+  foreach track $tracks {
+    if {$track < $low || $track >= $high} {
+      continue
     }
-    set horizontal [expr {[[[ord::get_db_tech] findLayer $layer_name] getDirection] eq "HORIZONTAL"}]
+    set clear 1
     foreach band $bands {
-      lassign $band low high
-      if {$horizontal} {
-        set region [list [expr {[$die xMin] / double($dbu)}] [expr {$low / double($dbu)}] \
-          [expr {[$die xMax] / double($dbu)}] [expr {$high / double($dbu)}]]
-      } else {
-        set region [list [expr {$low / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
-          [expr {$high / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+      if {$track > [lindex $band 0] && $track < [lindex $band 1]} {
+        set clear 0
+        break
       }
-      set_global_routing_region_adjustment $region -layer $layer_name -adjustment 1.0
     }
-    utl::info FLW 984 "trunk room: [llength $bands] strap bands on $layer_name taken out of its capacity"
+    incr free $clear
   }
+  return $free
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+foreach layer_name {M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set bands [vpu_strap_bands $layer_name]
+  if {[llength $bands] == 0} {
+    utl::error FLW 983 "trunk room: no strap on $layer_name"
+  }
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set grid [$block findTrackGrid $layer]
+  if {$horizontal} {
+    set tracks [$grid getGridY]
+    set end [$die yMax]
+  } else {
+    set tracks [$grid getGridX]
+    set end [$die xMax]
+  }
+  set closed 0
+  for {set low 0} {$low < $end} {incr low $::vpu_trunk_tile} {
+    set high [expr {min($low + $::vpu_trunk_tile, $end)}]
+    if {[vpu_free_tracks $tracks $low $high $bands] >= $::env(VPU_TRUNK_MIN_TRACKS)} {
+      continue
+    }
+    # The router gives the region's first and last gcells along it only
+    # the tracks that the region covers, less them times (1 - adjustment),
+    # so at 1.0 it leaves them as they are and empties the gcells between:
+    # the region runs from the middle of the gcell before to the middle of
+    # the gcell after. The die's first and last gcells have no gcell
+    # beyond them and are left as they are.
+    if {$low == 0 || $high == $end} {
+      continue
+    }
+    set a [expr {($low - $::vpu_trunk_tile / 2) / double($dbu)}]
+    set b [expr {($high + $::vpu_trunk_tile / 2) / double($dbu)}]
+    if {$horizontal} {
+      set region [list [expr {[$die xMin] / double($dbu)}] $a [expr {[$die xMax] / double($dbu)}] $b]
+    } else {
+      set region [list $a [expr {[$die yMin] / double($dbu)}] $b [expr {[$die yMax] / double($dbu)}]]
+    }
+    set_global_routing_region_adjustment $region -layer $layer_name -adjustment 1.0
+    incr closed
+  }
+  utl::info FLW 984 [format "trunk room: %d gcell %s without %d free tracks on %s (gcell %.3f um)" $closed \
+    [expr {$horizontal ? "rows" : "columns"}] $::env(VPU_TRUNK_MIN_TRACKS) $layer_name [expr {$::vpu_trunk_tile / double($dbu)}]]
 }

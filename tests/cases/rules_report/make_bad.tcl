@@ -64,5 +64,24 @@ $encoder addPoint [expr {[$die xMin] + 2 * $dbu}] [expr {[$die yMin] + 10 * $dbu
 $encoder addPoint [expr {[$die xMin] + 12 * $dbu}] [expr {[$die yMin] + 10 * $dbu + 9}]
 $encoder end
 
+# a second trunk, 6 um on M2 in two pieces of 3 um that meet end to end,
+# as a wire that other wires join is held after an extraction
+set third [odb::dbInst_create $block $master bad_trunk_third]
+set fourth [odb::dbInst_create $block $master bad_trunk_fourth]
+set split [odb::dbNet_create $block bad_trunk_split]
+$split setSigType CLOCK
+[$third findITerm Y] connect $split
+[$fourth findITerm A] connect $split
+set wire [odb::dbWire_create $split]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[ord::get_db_tech] findLayer M2] ROUTED
+$encoder addPoint [expr {[$die xMin] + 2 * $dbu}] [expr {[$die yMin] + 20 * $dbu + 9}]
+$encoder addPoint [expr {[$die xMin] + 5 * $dbu}] [expr {[$die yMin] + 20 * $dbu + 9}]
+$encoder newPath [[ord::get_db_tech] findLayer M2] ROUTED
+$encoder addPoint [expr {[$die xMin] + 5 * $dbu}] [expr {[$die yMin] + 20 * $dbu + 9}]
+$encoder addPoint [expr {[$die xMin] + 8 * $dbu}] [expr {[$die yMin] + 20 * $dbu + 9}]
+$encoder end
+
 puts "bad database: $moved abuts its neighbour, [$net getName] runs on the M6 track at [expr {double($y) / $dbu}] um"
 write_db $::env(BAD_DB)

@@ -29,10 +29,10 @@ fi
 
 flow/scripts/rules_report.sh --level vpu_lane "$work/bad.odb" > "$work/bad_routed.log"
 status=$?
-if [ $status -eq 1 ] && grep -Eq "trunk wire below M5 +[1-9]" "$work/bad_routed.log"; then
-  echo "rules_report fails a trunk on M2 (exit $status)"
+if [ $status -eq 1 ] && grep -Eq "trunk wire below M5 +2 " "$work/bad_routed.log"; then
+  echo "rules_report fails a trunk on M2, and one in two pieces (exit $status)"
 else
-  echo "FAIL: rules_report missed the trunk on M2 (exit $status)"; cat "$work/bad_routed.log"; failures=$((failures + 1))
+  echo "FAIL: rules_report missed a trunk on M2 (exit $status, 2 segments wanted)"; cat "$work/bad_routed.log"; failures=$((failures + 1))
 fi
 
 flow/scripts/rules_report.sh --placed --level vpu_lane "$work/missing.odb" > "$work/missing.log"
