@@ -1,0 +1,30 @@
+#!/bin/bash
+# net_coupling.py: shares on a small SPEF, and errors on bad inputs
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+tool="python3 $here/../../../scripts/net_coupling.py"
+failures=0
+
+out=$($tool "$here/small.spef" --nets clk_a --reference "$here/reference.txt")
+wanted="clk_a: 10.00 fF, 3.00 fF coupled (30.0%)
+reference: 2 nets, coupled share median 17.5%, largest 30.0%"
+if [ "$out" = "$wanted" ]; then
+  echo "net_coupling reads the shares"
+else
+  echo "FAIL: net_coupling printed: $out"; failures=$((failures + 1))
+fi
+
+if $tool "$here/small.spef" --nets clk_c > /dev/null 2>&1; then
+  echo "FAIL: net_coupling passed a net that the SPEF does not hold"; failures=$((failures + 1))
+else
+  echo "net_coupling fails a missing net"
+fi
+
+if $tool "$here/bad_cap.spef" --nets clk_a > /dev/null 2>&1; then
+  echo "FAIL: net_coupling passed an unreadable capacitance line"; failures=$((failures + 1))
+else
+  echo "net_coupling fails an unreadable capacitance line"
+fi
+
+echo "$((3 - failures)) passed, $failures failed"
+[ $failures -eq 0 ]
