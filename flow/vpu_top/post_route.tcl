@@ -1,9 +1,9 @@
-# One round of the top's post-route repair: the routed block is extracted
-# and timed at WC and BC, against the SDC's slew limit on every pin too,
-# repaired where it misses, and routed again from global routing. A round
-# that finds nothing to repair, or the round after the stage's last
-# repair, writes its input, filled, and says so in its status file, which
-# ends the stage's loop.
+# One round of the top's post-route repair: the routed block is checked by
+# the router, extracted and timed at WC and BC, against the SDC's slew
+# limit on every pin too, repaired where it misses, and routed again from
+# global routing. A round that finds nothing to repair, or the round after
+# the stage's last repair, gives its input on as it was read and says so
+# in its status file, which ends the stage's loop.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -63,18 +63,40 @@ proc vpu_low_trunk {} {
     if {!$trunk} {
       continue
     }
+    # straight runs on one track are measured whole, as the rule report
+    # measures them
     set paths [odb::dbWirePathItr]
     $paths begin [$net getWire]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
-    set low 0
-    while {!$low && [$paths getNextPath $path]} {
+    set runs [dict create]
+    while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] < $level &&
-            max([$shape getDX], [$shape getDY]) > $stub} {
+        if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $level} {
+          continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        if {[$shape getDX] >= [$shape getDY]} {
+          dict lappend runs [list $layer h [$shape yMin] [$shape yMax]] [list [$shape xMin] [$shape xMax]]
+        } else {
+          dict lappend runs [list $layer v [$shape xMin] [$shape xMax]] [list [$shape yMin] [$shape yMax]]
+        }
+      }
+    }
+    set low 0
+    dict for {track spans} $runs {
+      set end {}
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span a b
+        if {$end ne {} && $a <= $end} {
+          set end [expr {max($end, $b)}]
+        } else {
+          set start $a
+          set end $b
+        }
+        if {$end - $start > $stub} {
           set low 1
-          break
         }
       }
     }
@@ -93,6 +115,19 @@ utl::info FLW 979 "round $round: [llength $low_trunk] trunk nets with wire below
 # that it changes, and the extraction then replaces it on every net that
 # it names.
 remove_fillers
+
+# the router's own rule check of the whole block, as a record of the
+# round's input; sign-off judges the result on its own. It runs before the
+# extraction, which rewrites the wires in its own order: a block written
+# after it read 71,631 markers, against 391 for the same route before it
+# (fourth attempt, round 4), so no round writes its session's wires unless
+# it has routed them again.
+set report $::env(REPORTS_DIR)/$::env(VPU_POST_OUT)_check.rpt
+drt::check_drc -output_file $report -marker_name post_route
+set category [$block findMarkerCategory post_route]
+set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+utl::info FLW 988 "round $round: $markers markers in the whole block of the round's input, see $report"
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/$::env(VPU_POST_OUT).spef
@@ -136,18 +171,14 @@ proc vpu_status {text} {
   close $file
 }
 proc vpu_fill_and_write {} {
-  # the router's own rule check of the whole block, as a record; sign-off
-  # judges the result on its own
-  set report $::env(REPORTS_DIR)/$::env(VPU_POST_OUT)_check.rpt
-  drt::check_drc -output_file $report -marker_name post_route
-  set category [[ord::get_db_block] findMarkerCategory post_route]
-  set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
-  utl::info FLW 988 "round $::round: $markers markers in the whole block, see $report"
-
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
   write_db $::output.odb
+}
+# a round that routes nothing gives its input on, as it was read
+proc vpu_keep_input {} {
+  file copy -force $::env(RESULTS_DIR)/$::env(VPU_POST_IN).odb $::output.odb
 }
 
 
@@ -158,13 +189,13 @@ lassign [vpu_state "routed"] routed_setup routed_hold slews caps
 set timing_met [expr {$routed_setup >= $setup_guard && $routed_hold >= $hold_guard &&
   $slews == 0 && $caps == 0}]
 if {$timing_met && [llength $low_trunk] == 0} {
-  vpu_fill_and_write
+  vpu_keep_input
   vpu_status "met [format {%.1f %.1f} $routed_setup $routed_hold]"
   utl::info FLW 991 "round $round: timing met, nothing repaired"
   exit
 }
 if {$::env(VPU_POST_LAST)} {
-  vpu_fill_and_write
+  vpu_keep_input
   vpu_status "missed [format {%.1f %.1f} $routed_setup $routed_hold]"
   utl::warn FLW 989 "round $round: timing missed after the stage's last repair"
   exit
@@ -371,7 +402,7 @@ foreach net $low_trunk {
   utl::info FLW 978 "round $round: [$net getName] routed without the double-spacing rule"
 }
 if {[llength $changed] == 0 && [llength $low_trunk] == 0} {
-  vpu_fill_and_write
+  vpu_keep_input
   vpu_status "unchanged [format {%.1f %.1f} $routed_setup $routed_hold]"
   utl::warn FLW 998 "round $round: timing missed and nothing repaired"
   exit
