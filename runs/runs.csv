@@ -99,3 +99,9 @@ top-one-grt-c,vpu_top,5_1_grt,,,,0,,,,"as top-one-grt-b with no derate on M6 and
 top-one-pass-4,vpu_top,4_1_cts,39.7,,-68.4,,,,,"commit 4718ce6, build/vpu_top_one4 from synthesis with the SDC's 320 ps slew limit on every pin: 8 scan output buffers moved beside their ports before the resizer (up to 274.5 um), 3 clock gates moved, 260 tree buffers off the M6 straps, 42 off the die's side edges; hold repair stopped at -68.4 ps (op_data[13] into the operation queue's slots at BC, 63 hold buffers; 412 ps of setup slack on that path); placement estimates"
 top-one-pass-4,vpu_top,5_1_grt,,,,0,,,,"M6 and M7 without derate and strap bands without capacity: no overflow; the router dropped the double-spacing rule of 1 trunk net (23 to 28 on the first three attempts); 416 trunk nets, 25 lifted (486 gcells)"
 top-one-pass-4,vpu_top,6_final,23.2,0,,0,0,45158.6,32775,"detailed route 9230/1016/417/2/0 in 61 min at 8 threads beside another route on 6; 5717 hold buffers in the netlist (release 1.0: 8108); rule report: 2 trunk segments below M6 (19.8 um): cfg_clk's input net on M5 for 5.7 um along its buffers' column 1.3 um from the west edge, and clknet_0_vpu_clock_flops_1_3_out on M4 for 14.1 um at y 75.94 um, under the strap pair, where the global router had its guide (the strap bands' region adjustment had only repeated the tracks that the straps block, see record); flow's own session"
+top-one-grt-d,vpu_top,5_1_grt,,,,0,,,,"global route alone from the fourth attempt's tree stage (build/vpu_top_gd), trunk_room.tcl of commit 7f9e966: 24 gcell rows on M6 and 50 columns on M7 with fewer than 2 tracks for a double-spaced wire closed; the row at 75.81 um holds no M6 guide run (36.5 um on the fourth attempt); rule dropped on 2 trunk nets; 36 nets lifted (488 gcells)"
+top-one-pass-4,vpu_top,6_4_post_1,32.5,,-70.6,,0,,,"post-route round 1 (script of 5fe3e17, 12 threads): routed at WC and BC, 4 slew misses; 23 slew and 544 hold buffers, hold +12.0 and setup +30.4 ps on estimates; clknet_0_vpu_clock_flops_1_3_out without the double-spacing rule; whole block routed again from global routing 9514/1009/589/42/8/2/2/0 in 43.5 min; router's check 372 markers; rule report after it: 2 runs below M6 in the west edge column (cfg_clk 19.7 um, flops_0_3 leaves 5.7 um)"
+top-one-pass-4,vpu_top,6_4_post_2,35.5,,-5.4,,0,,,"post-route round 2 (script of 7f9e966): 2 slew misses; 5 slew and 118 hold buffers; cfg_clk's input net without the rule; route 9508/1053/580/18/0; 352 markers; rule report after it: 1 run (cfg_clk 19.6 um on M5)"
+top-one-pass-4,vpu_top,6_4_post_3,40.5,,-5.0,,0,,,"post-route round 3: 5 slew and 34 hold buffers; cfg_clk without the rule; route 9562/943/562/10/0 in 41.1 min; 391 markers, all within 50 dbu of the checker's window edges, 4 on double-spaced clock nets (M5 end of line against themselves)"
+top-one-pass-4,vpu_top,6_4_post_4,29.8,,3.4,,,,,"post-route round 4, the stage's last: times only; 1 slew miss, cfg_clk's run; it wrote its wires after the extraction and the router's check of them read 71631 markers (391 before it), so the stage's tail ran by hand on round 3's route"
+top-one-pass-4,vpu_top,6_final,23.5,,,,0,45233.7,33504,"final report of round 3's route (post_route variant); 6413 hold buffers (release 1.0: 8108); corner reports func: WC setup +30.1 ps hold -0.7 ps, TC hold -8.2 ps, BC hold -12.6 ps, all on scan inputs into cfg_clk flops from clk (u_csr to u_axil_port.axi_rdata SI), which the WC-and-BC session of the post-route stage leaves to sessions of one corner and no step repairs; shift as release 1.0 (-207.4 ps at BC in the flow's report)"

@@ -254,17 +254,204 @@ at its chain's last flop, after global placement, so a BUFx3 drove up to
 ``scan_out[1]``). The resizer holds a port to no limit of its own and
 left them.
 
-State and next attempt
-----------------------
+Fourth attempt
+--------------
 
-The three attempts miss one of the project's own targets, the rule
-report's trunk wire below M6 (3, 4 and 6 segments), so release 1.0's chain
-stays the default and no release is made from the one-pass flow yet. The miss follows from where
-the tree's buffers stand: two BUFx24 inputs of one trunk net 5 to 7 um
-apart on the spine's centre row, which the M6 strap pair covers (three of
-the four segments), or the eight BUFx24 of ``cfg_clk``'s tree stacked in
-one column at the west edge (one). The third attempt moved the
-tree's buffers off the rows that an M6 strap covers and left more
-segments, not fewer, since the runs between the moved pins still lie in
-gcells without M6 tracks. A further change would lift such gcells to the
-nearest row with free M6 tracks, and take up the ``cfg_clk`` column.
+Scripts of commit ``4718ce6`` from synthesis (``build/vpu_top_one4``, 8
+threads), the post-route stage of commit ``5fe3e17`` (12 threads):
+
+- Constraints: the mode's SDC and ``flow/sdc/vpu_top.slew.sdc``, which
+  sets the cells' 320 ps on every pin, so that every stage repairs the
+  nets into the lanes and to the ports (joined by ``make top-one-inputs``).
+  Sign-off reads the same two files for each mode.
+- Placement: before the resizer, the scan stitch's eight ``scan_out``
+  buffers move into the row nearest their ports, 41.9 to 274.5 um
+  (``flow/vpu_top/port_buffers.tcl``).
+- Tree stage: 3 clock gates moved to a nearer buffer of their level, 260
+  tree buffers off the M6 strap rows, 42 off the die's side edges
+  (1.2 um). Its hold repair stopped at -68.4 ps, on ``op_data[13]`` into
+  the operation queue's slots at BC, with 63 hold buffers (197 to 203 on
+  the earlier attempts); the same repair run again on the tree stage's
+  database inserted none, with or without the slew limit, and that path
+  has 412 ps of setup slack at WC. The cause was not found; the post-route
+  repair mends it (below).
+- Global routing: M6 and M7 without the platform's derate, and the strap
+  bands' region adjustment. The router dropped the double-spacing rule on
+  1 trunk net (23 to 28 before) and 25 trunk nets had guides lifted (486
+  gcells).
+- Detailed route: 9,230, 1,016, 417, 2 and 0 violations, 61 min.
+- Final report: 32,775 instances in the top, 5,717 hold buffers in the
+  netlist (release 1.0: 33,435 and 8,108); setup +23.2 ps in the flow's
+  session.
+- Rule report, as it read then: 2 trunk segments below M6. cfg_clk's
+  input net ran on M5 for 5.7 um along its eight BUFx24, which the edge
+  rule had moved to 1.3 um from the west edge, still in one column; and
+  ``clknet_0_vpu_clock_flops_1_3_out`` ran 14.1 um on M4 at y 75.94 um,
+  where its guide lay along the gcell row under the strap pair at 75.969
+  to 76.641 um. The strap bands' adjustment had not closed that row: the
+  router gives a region's first and last gcells across it only the tracks
+  that the region covers, less those tracks times one minus the
+  adjustment, which at 1.0 leaves them as they are, and a band under a
+  strap pair lies within one or two gcells. ``trunk_room.tcl`` now closes
+  whole gcell rows and columns with fewer than two tracks that a
+  double-spaced wire can use, each by a region from the middle of the
+  gcell before to the middle of the gcell after; at global routing on this
+  attempt's tree stage (``build/vpu_top_gd``) that closed 24 rows on M6
+  and 50 columns on M7; the gcell row at 75.81 um then held no M6 guide
+  run (36.5 um of them before), that net's guide ran in the two rows
+  below it, and the router dropped the rule on 2 nets.
+
+The rule report measured each wire piece on its own. The post-route stage,
+which reads the same wires after its extraction, found only one of the two
+nets: the extraction splits a net's straight run where other wires of the
+net join it (``clknet_0_cfg_clk`` read a run over 5 um before
+``extract_parasitics`` and none after, run ``diag_lt3`` on this attempt's
+final database), so a database written after an extraction could pass the
+report with the same wire. The rule report now joins the pieces of a
+straight run on one track before it measures them; its test adds a 6 um
+trunk held as two 3 um pieces, which the report before read as none.
+Release 1.0's top and the lane read zero as before; this attempt's route
+reads 4 runs (44.7 um): cfg_clk's 18.6 um on M5 along its buffers'
+column, the leaf buffers of ``vpu_clock_flops_0_3`` in the same column
+(6.9 um), ``clknet_0_vpu_clock_flops_1_3_out`` (14.1 um) and 5.1 um on M5
+of column 0's entry 2.
+
+Post-route stage of the fourth attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each round extracts and times the block at WC and BC with the SDC's slew
+limit, repairs it, takes the double-spacing rule off the trunk nets that
+run below M6, and routes the whole block again from global routing on the
+database (no DEF text), 12 threads. Round 1 ran the post-route script of
+commit ``5fe3e17``; round 2 that of ``7f9e966`` (it was stopped five
+minutes into its route on the earlier script and run again by hand with
+the stage's commands), whose low-trunk test still read single pieces;
+rounds 3 and 4 that script with the low-trunk test of ``a5973af``, which
+joins a run's pieces.
+
+=====  ========================  ===========================  ==================  ========
+round  routed, WC and BC         repair                       route               markers
+=====  ========================  ===========================  ==================  ========
+1      setup +32.5, hold -70.6,  23 slew buffers, 544 hold    9,514 ... 0 in      372
+       4 slew misses             buffers; flops_1_3 without   43.5 min
+                                 the rule
+2      setup +35.5, hold -5.4,   5 slew, 118 hold buffers;    9,508 ... 0         352
+       2 slew misses             cfg_clk without the rule
+3      setup +40.5, hold -5.0    5 slew, 34 hold buffers;     9,562 ... 0 in      391
+                                 cfg_clk without the rule     41.1 min
+4      setup +29.8, hold +3.4,   none (the stage's last
+       1 slew miss               round only times)
+=====  ========================  ===========================  ==================  ========
+
+Every full route moves the timing by a few picoseconds: the hold buffers
+that a round adds are timed on estimates, and the route that follows left
+hold at -5.4 and -5.0 ps on a few endpoints, which sent the stage round
+again. After the route of round 1 the rule report read 2 runs below M6,
+both in the column of stacked buffers at the west edge (cfg_clk's 19.7 um
+and the leaf buffers of ``vpu_clock_flops_0_3``, 5.7 um), and after round
+2 one, cfg_clk's 19.6 um; ``clknet_0_vpu_clock_flops_1_3_out`` routed on
+M6 once it had lost the rule. cfg_clk's net without the rule still ran on
+M5: its eight BUFx24 stand 1.24 to 2.86 um from the west edge under the
+M7 VSS strap at 1.728 to 2.272 um, their inputs at 1.26 to 1.32 um, so
+that M7 has only the tracks west of the strap over them, and one M5 wire
+beside the pins joins all eight with a via stack at each; an M7 wire needs
+two more vias at every pin, and at 42.42 um a pin lies under an M6 strap
+pair. Release 1.0's route had these buffers at 0.108 um and passed.
+
+Round 4 wrote its session's wires after the extraction, and the router's
+check of that database read 71,631 markers (shorts, end-of-line and
+minimum area on M2 and M3 at the west edge among them), against 391 for
+the same route before the extraction: the extraction rewrites the wires in
+its own order. The stage's tail (markers, final report, GDS and the corner
+reports) was therefore run by hand on round 3's route, the last one that
+a round wrote after routing; since commit ``a5973af`` the check runs on
+each round's input before the extraction and a round that routes nothing
+gives its input on unchanged. The flow's own final report writes its
+database before its extraction, so its results are not touched.
+
+Fourth attempt against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Round 3's route with the stage's tail (``build/vpu_top_one4``, variant
+``post_route``), beside release 1.0's figures (run release-1.0):
+
+==================================  ====================  ====================
+figure                              fourth attempt        release 1.0
+==================================  ====================  ====================
+setup at sign-off, SS               +30.1 ps              +32.8 ps
+setup, flat at SS                   +16.0 ps (in a lane)  +16.0 ps
+hold, flat at FF, func and shift    -12.6 ps (13 pins)    +3.9 and +2.5 ps
+clk insertion at SS, flat           579.3 ps              591.1 ps
+cfg_clk insertion at SS, flat       539.1 ps              546.9 ps
+skew across the hierarchy, SS / FF  67.2 / 51.7 ps        67.9 / 46.1 ps
+instances in the top                33,504                33,435
+hold buffers in the netlist         6,413                 8,108
+router's check, markers             391, all on window    475, all on window
+                                    edges                 edges
+trunk runs below M6 (rule report)   1, 19.6 um            0
+==================================  ====================  ====================
+
+Own checks (``make checks`` on the top's items, ``build/checks_one4``):
+rule report FAIL (cfg_clk's run), flat timing FAIL (hold), SLVT share,
+scan shift and the lane clock slew check PASS.
+
+``signoff run`` with the one-pass top's files (a configuration in the
+working tree, not committed, that names ``build/vpu_top_one4``, the
+``post_route`` variant, the lane's ``views_slew`` and the slew SDC in both
+modes; ``build/signoff_one4``) did not pass. Routing, LVS, IR, clocks,
+equivalence and the constraint groups passed; three groups failed:
+
+- slack: hold at SS, TT and FF in both modes, -12.6 ps at FF on 13
+  endpoints, every one a scan input of ``u_axil_port.axi_rdata`` (cfg_clk)
+  from a ``u_csr`` flop (clk). The post-route session times WC and BC
+  together, where cfg_clk takes WC latency up to its gate at BC too, so
+  it leaves hold into cfg_clk out and no later step repairs it; release
+  1.0's held rounds repaired hold in a session of BC alone.
+- electrical: one pin over the slew limit, 327.4 ps at
+  ``column[3].u_column.u_gate_uop.u_icg/ENA`` at SS, which the stage's last
+  round, which only times, left.
+- gatesim: the gate-level runs from the seed-2 random start fail in every
+  test, at 4 ns, on the lane assertion ``bank_read_clash``; the all-ones
+  start and seeds 1 and 3 pass. The lanes' checks arm at the first clock
+  edge that sees the lane's ``rst_n`` low, and the lane's reset comes from
+  the top's reset synchroniser through the column register, which starts
+  at a random value; so a random low arms the checks while the lane's
+  state is still random. This was reasoned from the assertion's code and
+  the failure's time, not yet traced in a waveform. Release 1.0's netlist
+  with the current RTL passes all 24 runs (``signoff run --only gatesim``,
+  ``build/signoff_gs10``).
+
+What the fourth attempt learned, for the next one:
+
+- The spine: with the trunk layers' derate off and the strap rows closed,
+  the router keeps the tree's rule on nearly all trunk nets, and a net that
+  still runs below M6 routes on M6 once it loses the rule.
+- The west edge: a column of stacked tree buffers is joined on M5 whatever
+  the guides, rule or not; the buffers need to stand clear of the M7
+  strap, or apart, or the edge rule of the tree stage needs to move them
+  further than 1.2 um.
+- The post-route stage needs hold into cfg_clk repaired in a session of
+  BC alone, and a full route for a handful of hold endpoints: each full
+  route left hold at -5 ps on a few.
+- The lanes' check arming needs the interface's full reset, not one
+  cycle of it, before sign-off can pass the gate-level runs of a new top
+  netlist.
+
+State
+-----
+
+Four attempts miss pass or fail targets, so release 1.0's chain stays the
+default and no release is made from the one-pass flow. The first three
+missed the rule report's trunk target (3, 4 and 6 pieces below M6, read
+then piece by piece): the global router dropped the tree's double-spacing
+rule where M6 and M7 ran short along the spine, and the detailed router,
+which keeps it, ran those nets below M6. The fourth takes the platform's
+derate off M6 and M7, closes the gcell rows under the straps and lets the
+post-route stage route such a net without the rule, and is left with one
+run (cfg_clk's 19.6 um on M5 in its column of stacked buffers at the west
+edge); it also misses hold into cfg_clk by 12.6 ps at FF and one slew pin
+by 7.4 ps, which its post-route stage does not repair, and the gate-level
+runs of its seed-2 random start fail on the lanes' check arming (above).
+Its layout is otherwise clean at sign-off (routing, LVS and IR pass), with
+6,413 hold buffers against release 1.0's 8,108, and its post-route stage
+routes from the database without DEF text.
