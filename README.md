@@ -113,25 +113,42 @@ The project's own checks cover what the sign-off command does not judge:
 | `scripts/xcheck.sh` | a four-state Icarus run of the top, with no control output unknown after reset |
 | `scripts/read_schedule.sh` | the twelve bench runs of the top in Verilator, with a monitor bound into every lane that checks each register-file bank read against the micro-operation timing |
 | `scripts/check_floorplan.sh` | floorplan, utilisation and scan chains of the placed lane |
+| `scripts/net_coupling.py` | the coupled share of named nets' extracted capacitance against the trunk nets, for a trunk net routed without the tree's double-spacing rule (a report, not a pass or fail check) |
 
 ## The top in one pass
 
-Release 1.0's top is the flow's route followed by seven repair rounds, two
-of which name nets and coordinates of one database. A flow that builds the
-top in one pass is in the tree beside it, with its own stage names and
+Release 1.0's top is the flow's route followed by seven repair rounds,
+two of which name nets and coordinates of one database. A flow that builds
+the top in one pass is in the tree beside it, with its own stage names and
 build folder, and becomes the default once it signs off (run record
 runs/top-one-pass.rst). Every stage reads the lane's timed views, written
-with a committed slew budget at the lane's `clk`; the tree stage puts each
+with a committed slew budget at the lane's `clk`, and the SDC's 320 ps
+slew limit on every pin (`flow/sdc/vpu_top.slew.sdc`); the scan outputs'
+buffers go beside their ports before the resizer; the tree stage puts each
 clock gate on the nearest buffer of its level and repairs with margins for
-the route; global routing lifts the trunk's guides onto M6 and M7; and one
-post-route stage repairs what the route leaves, looping by script. Its three
-attempts so far route with no violation, with 5,852 hold buffers against
-release 1.0's 8,108, and its post-route repair converges in timing (setup
-+3.9 ps and hold -1.4 ps after its first round, 6 slew misses left), but
-they leave 3, 4 and 6 clock trunk segments below M6 (5.1 to 6.8 um, 5 um
-allowed), mostly where tree buffers stand 5 to 7 um apart under the
-spine's M6 strap pair or in one column at the west edge. Release 1.0's
-chain stays the default.
+the route; global routing runs with no derate on M6 and M7 and the gcell
+rows and columns under their straps closed, and lifts the trunk's guides
+onto M6 and M7; and one post-route stage repairs what the route leaves and
+routes the whole block again from global routing on the database, looping
+by script.
+
+Four attempts have been made (commits `6572abf` to `a5973af`). The first
+three left 3, 4 and 6 clock trunk pieces below M6, on nets whose
+double-spacing rule the global router had dropped where M6 ran short along
+the spine. The fourth (run top-one-pass-4) leaves one run, cfg_clk's
+19.6 um on M5 along its column of stacked buffers at the west edge, and
+misses hold into cfg_clk by 12.6 ps at FF on 13 scan inputs, which its
+post-route stage does not repair, and one slew pin by 7.4 ps; its
+gate-level runs from sign-off's seed-2 random start fail on the lanes'
+check arming. Beside release 1.0 it has 6,413 hold buffers (8,108), clk
+insertion 579.3 ps (591.1 ps) and skew 67.2 ps at SS (67.9 ps), and
+routing, LVS and IR pass at sign-off. Release 1.0's chain stays the
+default.
+
+The rule report now measures a trunk's straight run below its layers
+whole: an extraction splits a run where other wires join it, and the
+report had measured each piece. Release 1.0's top and the lane still read
+zero.
 
 ## Layout of the repository
 
