@@ -105,3 +105,4 @@ top-one-pass-4,vpu_top,6_4_post_2,35.5,,-5.4,,0,,,"post-route round 2 (script of
 top-one-pass-4,vpu_top,6_4_post_3,40.5,,-5.0,,0,,,"post-route round 3: 5 slew and 34 hold buffers; cfg_clk without the rule; route 9562/943/562/10/0 in 41.1 min; 391 markers, all within 50 dbu of the checker's window edges, 4 on double-spaced clock nets (M5 end of line against themselves)"
 top-one-pass-4,vpu_top,6_4_post_4,29.8,,3.4,,,,,"post-route round 4, the stage's last: times only; 1 slew miss, cfg_clk's run; it wrote its wires after the extraction and the router's check of them read 71631 markers (391 before it), so the stage's tail ran by hand on round 3's route"
 top-one-pass-4,vpu_top,6_final,23.5,,,,0,45233.7,33504,"final report of round 3's route (post_route variant); 6413 hold buffers (release 1.0: 8108); corner reports func: WC setup +30.1 ps hold -0.7 ps, TC hold -8.2 ps, BC hold -12.6 ps, all on scan inputs into cfg_clk flops from clk (u_csr to u_axil_port.axi_rdata SI), which the WC-and-BC session of the post-route stage leaves to sessions of one corner and no step repairs; shift as release 1.0 (-207.4 ps at BC in the flow's report)"
+signoff-one4,vpu_top,post_route,30.1,,-12.6,,0,,33504,"signoff run on the fourth one-pass attempt (configuration in the working tree naming build/vpu_top_one4, post_route, views_slew and the slew SDC; build/signoff_one4): SIGNOFF FAIL, 27 passed; hold into cfg_clk -12.6 ps at FF on 13 scan inputs, 1 pin at 327.4 ps slew, gate-level runs from the seed-2 random start fail on the lanes' bank_read_clash at 4 ns; record fails for the configuration's name only; routing, DRC, LVS, IR, mutants pass"

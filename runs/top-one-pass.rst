@@ -398,8 +398,12 @@ scan shift and the lane clock slew check PASS.
 ``signoff run`` with the one-pass top's files (a configuration in the
 working tree, not committed, that names ``build/vpu_top_one4``, the
 ``post_route`` variant, the lane's ``views_slew`` and the slew SDC in both
-modes; ``build/signoff_one4``) did not pass. Routing, LVS, IR, clocks,
-equivalence and the constraint groups passed; three groups failed:
+modes; ``build/signoff_one4``) did not pass: ``SIGNOFF FAIL vpu_top_one4:
+27 passed; failed: gatesim, slack, electrical, record``. Routing, DRC, LVS,
+IR, clocks, mutants, equivalence and the constraint groups passed;
+``record`` failed only because that configuration's name has no row in
+runs/signoff.csv (it was not run with ``--record``). Three groups failed on
+the design:
 
 - slack: hold at SS, TT and FF in both modes, -12.6 ps at FF on 13
   endpoints, every one a scan input of ``u_axil_port.axi_rdata`` (cfg_clk)
@@ -452,6 +456,6 @@ run (cfg_clk's 19.6 um on M5 in its column of stacked buffers at the west
 edge); it also misses hold into cfg_clk by 12.6 ps at FF and one slew pin
 by 7.4 ps, which its post-route stage does not repair, and the gate-level
 runs of its seed-2 random start fail on the lanes' check arming (above).
-Its layout is otherwise clean at sign-off (routing, LVS and IR pass), with
+Its layout is otherwise clean at sign-off (routing, DRC, LVS and IR pass), with
 6,413 hold buffers against release 1.0's 8,108, and its post-route stage
 routes from the database without DEF text.

@@ -142,7 +142,7 @@ post-route stage does not repair, and one slew pin by 7.4 ps; its
 gate-level runs from sign-off's seed-2 random start fail on the lanes'
 check arming. Beside release 1.0 it has 6,413 hold buffers (8,108), clk
 insertion 579.3 ps (591.1 ps) and skew 67.2 ps at SS (67.9 ps), and
-routing, LVS and IR pass at sign-off. Release 1.0's chain stays the
+routing, DRC, LVS and IR pass at sign-off. Release 1.0's chain stays the
 default.
 
 The rule report now measures a trunk's straight run below its layers
