@@ -238,6 +238,37 @@ Review of release 1.0
        ``scan_out`` ports of release 1.0's top exceed 320 ps at SS
        (1,031.8 ps at ``scan_out[0]``).
      - serious
-     - Open on release 1.0 (``signoff/pending``), as case 5.
+     - Open on release 1.0 (``signoff/pending``), as case 5. The one-pass
+       flow's SDC sets the cells' limit on every pin
+       (``flow/sdc/vpu_top.slew.sdc``), and sign-off reads it in both
+       modes; the scan stitch's output buffers go beside their ports
+       before the resizer.
      - ``scripts/clk_slew.sh``, and its test with a heavy net, a heavy
        load and an undriven port.
+   * - 7
+     - The rule report measured each wire piece of a trunk net on its own,
+       and an extraction splits a straight run where other wires of the
+       net join it, so a database written after an extraction could pass
+       with a run over the 5 um stub (found on the fourth one-pass
+       attempt: cfg_clk's 19.6 um run read as pieces under 5 um).
+     - serious
+     - The report joins the pieces of a straight run on one track before
+       it measures them. Release 1.0's top and the lane read zero as
+       before. The one-pass post-route stage no longer writes a database
+       after its extraction.
+     - ``tests/cases/rules_report`` (a 6 um trunk held as two 3 um pieces,
+       which the report before read as none).
+   * - 8
+     - The lanes' checks arm at the first clock edge that sees the lane's
+       ``rst_n`` low. The lane's reset comes from the top's synchroniser
+       through the column register, which starts at a random value, so
+       a random low can arm them while the lane's state is still random:
+       the gate-level runs of the fourth one-pass top from sign-off's
+       seed-2 random start fail on ``bank_read_clash`` at 4 ns in every
+       test. Release 1.0's netlist passes all 24 runs with the same RTL.
+     - serious (blocks sign-off of a new top netlist)
+     - Open. Reasoned from the assertion's code and the failure's time,
+       not yet traced in a waveform; the arming is to wait for the
+       interface's full reset. The RTL changes after freeze only with
+       such a finding as its reason, and the netlist stays the same.
+     - Sign-off's gate-level runs (``build/signoff_one4``, 12 of 24).
