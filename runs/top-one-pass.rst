@@ -425,6 +425,26 @@ the design:
   with the current RTL passes all 24 runs (``signoff run --only gatesim``,
   ``build/signoff_gs10``).
 
+Two trunk nets lost the double-spacing rule in the post-route stage.
+Their extracted coupling (``scripts/net_coupling.py`` on the base and
+final SPEF, against the 416 trunk nets with the rule, median 36.6%,
+largest 79.6% in the final):
+
+=====================================  ===================  ===================
+net                                    with the rule        without it
+=====================================  ===================  ===================
+``clknet_0_vpu_clock_flops_1_3_out``   2.66 of 9.37 fF,     5.40 of 11.52 fF,
+                                       28.4%                46.9%
+``clknet_0_cfg_clk``                   0.42 of 2.43 fF,     0.22 of 2.18 fF,
+                                       17.2%                10.0%
+=====================================  ===================  ===================
+
+The first net's coupling doubled, within the range of the nets that keep
+the rule but above their median, so it has lost margin; what that costs in
+delay under switching neighbours was not computed, and no argument that
+the margin is not needed is made. Routing such a net to its rule is the
+answer the next attempt has to give.
+
 What the fourth attempt learned, for the next one:
 
 - The spine: with the trunk layers' derate off and the strap rows closed,
