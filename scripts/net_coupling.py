@@ -43,7 +43,10 @@ def read_spef(path, wanted):
                 name = names.get(words[1], words[1]).replace("\\", "")
                 current = name if name in wanted else None
                 if current is not None:
-                    nets[current] = [float(words[2]), 0.0]
+                    try:
+                        nets[current] = [float(words[2]), 0.0]
+                    except ValueError:
+                        fail(f"{path}:{number}: not a net's capacitance: {line.strip()}")
                 section = "net"
                 continue
             if current is None:
@@ -55,10 +58,14 @@ def read_spef(path, wanted):
                 if words[0] == "*END":
                     current = None
             elif section == "cap":
-                if len(words) == 4:
-                    nets[current][1] += float(words[3])
-                elif len(words) != 3:
+                if len(words) not in (3, 4):
                     fail(f"{path}:{number}: not a capacitance: {line.strip()}")
+                try:
+                    value = float(words[-1])
+                except ValueError:
+                    fail(f"{path}:{number}: not a capacitance: {line.strip()}")
+                if len(words) == 4:
+                    nets[current][1] += value
     return nets
 
 

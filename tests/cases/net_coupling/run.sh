@@ -25,10 +25,12 @@ else
   echo "net_coupling fails a missing net"
 fi
 
-if $tool "$work/bad_cap.spef" --nets clk_a > /dev/null 2>&1; then
-  echo "FAIL: net_coupling passed an unreadable capacitance line"; failures=$((failures + 1))
-else
+message=$($tool "$work/bad_cap.spef" --nets clk_a 2>&1)
+status=$?
+if [ $status -eq 1 ] && echo "$message" | grep -q "bad_cap.spef:19: not a capacitance"; then
   echo "net_coupling fails an unreadable capacitance line"
+else
+  echo "FAIL: net_coupling gave exit $status for an unreadable capacitance line: $message"; failures=$((failures + 1))
 fi
 
 echo "$((3 - failures)) passed, $failures failed"
