@@ -17,10 +17,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 rm -rf "$out"
 mkdir -p "$out/results/asap7/vpu_top/crop"
 cp -r "$home/inputs" "$out/inputs"
-cp "$home/vpu_top.one.sdc" "$out/"
 
 make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
-  DESIGN_CONFIG="$root/flow/vpu_top/one_pass.mk" WORK_HOME="$out" NUM_CORES="${NUM_CORES:-4}" \
+  DESIGN_CONFIG="$root/flow/vpu_top/config.mk" WORK_HOME="$out" NUM_CORES="${NUM_CORES:-4}" \
   MAKE_TRACKS="$out/inputs/make_tracks.tcl" CORNERS='WC BC' \
   WC_LIB_FILES='$(WC_NLDM_LIB_FILES) $(VPU_INPUTS)/vpu_lane_WC.lib' \
   BC_LIB_FILES='$(BC_NLDM_LIB_FILES) $(VPU_INPUTS)/vpu_lane_BC.lib' \

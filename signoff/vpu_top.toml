@@ -5,19 +5,16 @@ design = "designs/vpu_top.json"
 # multiplied by this.
 patience = 3
 
-# the routed top after its post-route repairs: the wire-edit round after
-# the fifth round of the second repair ("eco7"; "eco6" for that round,
-# "eco" for the first repair alone, "base" for the flow's own result), on
-# the routed lane's views; CI's early run points
-# both at the placed levels with -D
+# the routed top after its post-route stage ("base" for the flow's own
+# result), on the lane's timed views; CI's early run points both at the
+# placed levels with -D
 [vars]
 top_home = "build/vpu_top_route"
-lane_home = "build/vpu_lane_route"
 # the lane's timing views with its clock propagated, so that each arc counts
-# the lane's own tree (make lane-route-views); CI's early run names the
-# placed lane's
+# the lane's own tree, with its LEF and GDS (make lane-route-views); CI's
+# early run names the placed lane's
 lane_timed = "build/vpu_lane_route/views_timed"
-top_stage = "eco7"
+top_stage = "post_route"
 
 [files]
 synth = "$top_home/results/asap7/vpu_top/base/1_2_yosys.v"
@@ -26,11 +23,11 @@ gds = "$top_home/results/asap7/vpu_top/$top_stage/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/vpu_top.func.sdc"]
+sdc = ["flow/sdc/vpu_top.func.sdc", "flow/sdc/vpu_top.slew.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/vpu_top.shift.sdc"]
+sdc = ["flow/sdc/vpu_top.shift.sdc", "flow/sdc/vpu_top.slew.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -38,8 +35,8 @@ model = ["rtl/sram/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "vpu_lane"
-lef = "$lane_home/views/vpu_lane.lef"
-gds = "$lane_home/views/vpu_lane.gds"
+lef = "$lane_timed/vpu_lane.lef"
+gds = "$lane_timed/vpu_lane.gds"
 lib = { slow = "$lane_timed/vpu_lane_WC.lib", typical = "$lane_timed/vpu_lane_TC.lib", fast = "$lane_timed/vpu_lane_BC.lib" }
 
 [[crossing]]

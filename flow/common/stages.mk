@@ -9,4 +9,3 @@ $(VPU_RESULTS)/2_1_floorplan.odb: $(addprefix $(VPU_INPUTS)/,$(VPU_HOOKS_FLOORPL
 $(VPU_RESULTS)/3_3_place_gp.odb: $(addprefix $(VPU_INPUTS)/,$(VPU_HOOKS_PLACE))
 $(VPU_RESULTS)/4_1_cts.odb: $(addprefix $(VPU_INPUTS)/,$(VPU_HOOKS_CTS))
 $(VPU_RESULTS)/2_3_floorplan_tapcell.odb: $(wildcard $(VPU_INPUTS)/post_tapcell.tcl)
-$(VPU_RESULTS)/5_1_grt.odb: $(wildcard $(VPU_INPUTS)/trunk_guides.tcl)

@@ -13,7 +13,10 @@ export VPU_LEVEL = vpu_top
 # The lanes are hardened blocks here, read as the Liberty view of the
 # placed lane, so synthesis keeps them as black boxes.
 export VERILOG_FILES = $(sort $(filter %.sv %.v,$(wildcard $(VPU_INPUTS)/*)))
-export SDC_FILE = $(VPU_INPUTS)/vpu_top.func.sdc
+# The mode's SDC with the slew limit on every pin (flow/sdc/vpu_top.slew.sdc),
+# joined by the root Makefile, so that every stage repairs the nets into
+# the lanes and to the ports as well.
+export SDC_FILE = $(VPU_INPUTS)/vpu_top.flow.sdc
 export VPU_SDC = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
@@ -51,6 +54,8 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export DONT_BUFFER_PORTS = 0
 # buffer_ports takes the smallest buffer, here a hold cell of 40 to 80 ps
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+# The scan outputs' buffers go beside their ports before the resizer.
+export VPU_PORT_BUFFER_REACH = 20
 
 # electrical repair
 # Long M7 wires over the lanes gain slew from placement estimates to the
@@ -60,23 +65,19 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # clock tree
+# Every clock gate hangs on the nearest buffer of its level of the tree,
+# ahead of the trim: the scale file's gate sat 80 um from its buffer at
+# 16 um from the other one of its level, and its registers ended 19 ps
+# past the insertion limit. Tree buffers stay two gcells (1.14 um) or more
+# from the die's side edges.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
-
-# post-route repair (route_eco.tcl): setup is repaired with room for the
-# full detailed route that follows it, which a trial elsewhere found to
-# move slack by up to 7 ps
-export VPU_ECO_SETUP_MARGIN = 15
-
-# second post-route repair (held_eco.tcl): its changed nets are routed
-# alone among held wires and the block is then routed again within the
-# same gcells, so hold needs room only for the difference of the estimate
-# and the routed wire of short nets, and of the flow's extraction and
-# sign-off's. Setup has more: on try 17 a margin of 8 ps in the flow read
-# +0.13 ps at sign-off on st_ready, whose long net out of the resized
-# place5253 routed 16 ps worse than its estimate.
-export VPU_ECO2_HOLD_MARGIN = 8
-export VPU_ECO2_SETUP_MARGIN = 24
+export VPU_GATE_MOVE_MIN = 20
+export VPU_TRUNK_EDGE_CLEAR = 1.2
+# Routing moved the tree stage's slack by -46 ps of setup at WC and -40 ps
+# of hold at BC where the tree stage had repaired to 0 and 10 ps, so the
+# tree stage keeps room for the route.
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 15
 
 # global route
 # Five rounds of rip-up a pass rather than thirty, and the route is kept if
@@ -87,6 +88,19 @@ export VPU_ECO2_SETUP_MARGIN = 24
 # global-route parasitics of a tree whose hold the tree stage had met.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+# Before it, the trunk layers lose the platform's derate for pin access
+# and the gcell rows and columns under their straps lose their capacity
+# (trunk_room.tcl), so that the router finds room for the trunk's
+# double-spaced wires on M6 and M7 where the detailed router will. After
+# it, the trunk's guides go onto M6 and M7 away from their pins, with the
+# two layers opened two gcells around them (trunk_lift.tcl), so that the
+# detailed router keeps the trunk off M1 to M5.
+export VPU_TRUNK_ADJUSTMENT = 0
+export VPU_TRUNK_MIN_TRACKS = 2
+export VPU_TRUNK_LIFT_ZONE = 1
+export VPU_TRUNK_LIFT_ROOM = 2
+# the rule report's stub under the trunk layers, for the post-route stage
+export VPU_TRUNK_STUB = 5
 
 # detailed route
 # Try 11 went from 11,501 violations after the first pass to 1,452, 1,047,
@@ -99,16 +113,17 @@ export POST_FLOORPLAN_TCL = $(VPU_INPUTS)/post_floorplan.tcl
 export POST_TAPCELL_TCL = $(VPU_INPUTS)/post_tapcell.tcl
 export PRE_GLOBAL_PLACE_TCL = $(VPU_INPUTS)/pre_stage.tcl
 export POST_GLOBAL_PLACE_TCL = $(VPU_INPUTS)/post_global_place.tcl
-export PRE_RESIZE_TCL = $(VPU_INPUTS)/pre_stage.tcl
+export PRE_RESIZE_TCL = $(VPU_INPUTS)/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(VPU_INPUTS)/pre_stage.tcl
 export PRE_CTS_TCL = $(VPU_INPUTS)/pre_cts.tcl
-export POST_CTS_TCL = $(VPU_INPUTS)/post_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(VPU_INPUTS)/pre_stage.tcl
-# The trunk's guides are written anew on M6 after global routing: see the
-# script for the cause.
-export POST_GLOBAL_ROUTE_TCL = $(VPU_INPUTS)/trunk_guides.tcl
-export VPU_TRUNK_GUIDE_MIN_SPAN = 20
+export POST_CTS_TCL = $(VPU_INPUTS)/clock_gates.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(VPU_INPUTS)/trunk_room.tcl
+export POST_GLOBAL_ROUTE_TCL = $(VPU_INPUTS)/trunk_lift.tcl
 export PRE_DETAIL_ROUTE_TCL = $(VPU_INPUTS)/pre_stage.tcl
 export PRE_FINAL_REPORT_TCL = $(VPU_INPUTS)/pre_final.tcl
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/stages.mk
+
+$(VPU_RESULTS)/3_4_place_resized.odb: $(VPU_INPUTS)/port_buffers.tcl
+$(VPU_RESULTS)/4_1_cts.odb: $(VPU_INPUTS)/clock_gates.tcl
+$(VPU_RESULTS)/5_1_grt.odb: $(VPU_INPUTS)/trunk_room.tcl $(VPU_INPUTS)/trunk_lift.tcl $(VPU_INPUTS)/lift_guides.py
