@@ -103,12 +103,11 @@ VSTORE        vs (field vd) is sent as eight store beats, beat 0 first
 VSCALE        the next load beat replaces the whole scale file
 ============  =====================================================
 
-The queue holds eight operations. ``op_ready`` is high when the queue will
-have room after the next edge. Operations take effect in the order in which
-they were accepted. Every
-read of a register by an operation sees the writes of all operations
-accepted before it and none of those accepted after it, whatever the
-registers and banks involved.
+The queue holds eight operations, and ``op_ready`` is high while fewer than
+eight operations are queued. Operations take effect in the order in which
+they were accepted. Every read of a register by an operation sees the
+writes of all operations accepted before it and none of those accepted
+after it, whatever the registers and banks involved.
 
 Byte e of a register is byte (e mod 8N) of beat e div 8N, and lies in lane
 (e mod 8N) div 8. On both data links, byte i of a beat is bits 8i+7:8i of
@@ -119,13 +118,13 @@ take the same four bytes.
 Scale file
 ~~~~~~~~~~
 
-The scale file holds four entries of sixteen E8M0 scales. Scale k of entry
-i applies to block k of a register, which is bytes 32k to 32k+31, or FP8
-elements 32k to 32k+31. In beat b, lanes 0 to 3 hold block 2b and lanes 4
-to 7 hold block 2b+1. A VSCALE takes one load beat and writes byte 16i+k of
-it into scale k of entry i. A reset sets every scale to 127 (a factor of
-1). An FP8 VDOT takes scale entry sel1 for vs1 and sel2 for vs2. A BF16
-VDOT ignores both fields.
+The scale file holds four entries of 2N E8M0 scales. Scale k of entry i
+applies to block k of a register, which is bytes 32k to 32k+31, or FP8
+elements 32k to 32k+31, and a register has 2N blocks. In beat b, lane l
+holds block (N*b + l) div 4. A VSCALE takes one load beat and writes byte
+2N*i + k of it into scale k of entry i, for k below 2N (byte 16i+k at
+N = 8). A reset sets every scale to 127 (a factor of 1). An FP8 VDOT takes
+scale entry sel1 for vs1 and sel2 for vs2. A BF16 VDOT ignores both fields.
 
 Where operations meet
 ~~~~~~~~~~~~~~~~~~~~~
@@ -167,8 +166,9 @@ The first micro-operation of an operation is issued at the edge after the
 operation reaches the head of the queue. A VSTORE accepted at edge a gives
 ``st_valid`` from edge a+6 at the earliest. A VLOAD accepted at edge a can
 take its first beat at edge a+1, and consecutive VLOADs take their beats
-with no gap. After a VDOT, a VLOAD into the bank of its accumulator waits
-until the VDOT's last write-back to that bank.
+with no gap. After a VDOT, a VLOAD into the bank of its accumulator takes no
+beat in a cycle whose write would meet one of that VDOT's write-backs, which
+delays it by at most seven cycles.
 
 Registers
 ---------
@@ -181,8 +181,7 @@ Address  Name           Access  Content
 =======  =============  ======  ==========================================
 0x000    ``ID``         RO      0x5650 in 31:16, version 1 in 15:8, N in
                                 7:0
-0x004    ``CONTROL``    RW      bit 0 ``COUNT_ENABLE`` (reset 1); other
-                                bits read 0
+0x004    ``CONTROL``    RW      bit 0 ``COUNT_ENABLE`` (reset 1)
 0x008    ``STATUS``     RO      bit 0 ``BUSY``: an operation is queued,
                                 issuing, or has a write-back or store beat
                                 outstanding; bits 7:4 the sticky flags as
@@ -198,7 +197,8 @@ Address  Name           Access  Content
                                 the head of the queue
 =======  =============  ======  ==========================================
 
-RO registers ignore writes. RC counters are 32 bits, wrap, count only while
+RO registers ignore writes, and bits that a register does not list read 0
+and ignore writes. RC counters are 32 bits, wrap, count only while
 ``COUNT_ENABLE`` is 1 (``ERRORS`` always counts), and are cleared by any
 write to them, not by a read. A counter cleared in the cycle in which it
 counts holds 1. An operation is counted when it leaves the queue (a VSTORE
@@ -218,9 +218,9 @@ act on a write whatever its strobes.
 
 An access to an address outside the table completes with DECERR (3) and
 has no effect. An access while the core is in reset completes with SLVERR
-(2) and has no effect, and so does an access that was waiting for the
-registers when the core reset took effect. All other accesses complete
-with OKAY (0). Read data is 0 with SLVERR and DECERR.
+(2), whatever its address, and has no effect, and so does an access that
+was waiting for the registers when the core reset took effect. All other
+accesses complete with OKAY (0). Read data is 0 with SLVERR and DECERR.
 
 AXI4-Lite transfers
 ~~~~~~~~~~~~~~~~~~~
@@ -228,16 +228,27 @@ AXI4-Lite transfers
 The port accepts one write and one read at a time. ``axi_awready`` and
 ``axi_wready`` are high while no write is pending, and each channel is
 taken on its own. A write is acted on once both its address and data are
-held. ``axi_arready`` is high while no read is pending. A pending write and
-a pending read are passed to the registers one at a time, the write first
-when both are waiting, so a read that is pending with a write to the same
-register returns the written value. The response is held until the
-master takes it. ``axi_bvalid`` or ``axi_rvalid`` rises at the first
-``cfg_clk`` edge after the registers answer, which is normally the first
-``cfg_clk`` edge after the handshake. When a write and a read are both
-pending, the read is answered two ``cfg_clk`` cycles after the write, or
-one ``cfg_clk`` cycle after it while the core is in reset, when the port
-refuses both without passing them to the registers.
+held. ``axi_arready`` is high while no read is pending. The response is
+held until the master takes it.
+
+The port passes one access at a time to the registers, the write first when
+both are waiting, so a read that is pending with a write to the same
+register returns the written value. An access is passed at the ``cfg_clk``
+edge at which its handshake completes (for a write, the later of its
+address and data handshakes), or two ``cfg_clk`` edges after the access
+before it was passed if that is later. Its ``axi_bvalid`` or ``axi_rvalid``
+rises at the next ``cfg_clk`` edge. A write to ``FLAGS`` is answered once
+the clear has reached every lane, so its ``axi_bvalid`` rises six
+``cfg_clk`` edges after it is passed, and the next access is passed seven
+edges after it.
+
+While the core is in reset the port refuses every access without passing it
+to the registers. The valid of a refused access rises at the ``cfg_clk``
+edge at which its handshake completes, one edge earlier than for an
+answered access. If the access before it is answered at that edge or
+later, the valid rises one ``cfg_clk`` edge after that answer instead, so a
+write and a read refused together are answered one edge apart, the write
+first.
 
 The port runs on ``cfg_clk``. It hands each access to the registers on
 ``clk`` and waits for the answer, so every access is acted on exactly once,
@@ -264,8 +275,9 @@ Reset            Effect
                  progress, sets the scale file to 127, clears ``CONTROL``
                  to its reset value, the counters and the flags, and resets
                  the lanes' control; ``op_ready``, ``ld_ready`` and
-                 ``st_valid`` are low. Vector register contents are kept
-                 unless a write was under way.
+                 ``st_valid`` are low. Every vector register word is kept
+                 but one whose write was under way, whose value is then
+                 undefined.
 ``axi_aresetn``  resets the AXI4-Lite port: every ready and valid output of
                  it is low, and an access in progress is abandoned. A write
                  that the registers had already acted on stays done.
@@ -336,11 +348,11 @@ Port               Reset input      Quiet from
 
 Edges are counted on ``clk`` for both resets, e1 being the first ``clk``
 edge after the reset input falls. The AXI4-Lite outputs are quiet from e5
-or e6 while ``cfg_clk`` rises at every other edge, and from e4 while both
-resets hold it at the ``clk`` rate. The phase flop is set at
-edge e3 of the later of the two reset inputs, which holds ``cfg_phase``
-high from e4. Data outputs are not listed, since they are read only with
-their valid.
+or e6 while ``cfg_clk`` rises at every other edge, and from e4 or e5 (e4
+when e3 is a ``cfg_clk`` edge) while both resets hold it at the ``clk``
+rate. The phase flop is set at edge e3 of the later of the two reset
+inputs, which holds ``cfg_phase`` high from e4. Data outputs are not
+listed, since they are read only with their valid.
 
 The synchronizer flops and the phase flop need no reset of their own to
 reach these values, so the table also holds for the first reset after

@@ -21,17 +21,19 @@ Organisation
 Operations arrive on the 64-bit operation link and wait in an eight-entry
 queue. The sequencer takes one operation at a time from the head of the
 queue, decodes it and issues one micro-operation (uop) per beat. Each uop
-passes through a register stage in one of four columns and reaches the two
-lanes that the column serves. Every lane executes the same beat in the same
-cycle on its own 512-bit slice of the registers.
+passes through the register stage of every column, and each column passes
+it on to the lanes that it serves. Every lane executes the same beat in the
+same cycle on its own 512-bit slice of the registers.
 
 Load data enters on the south edge and is staged in the columns on its way
 to the lanes. Store data leaves the lanes, collects in a store buffer held in
 the columns, and leaves on the south edge. Configuration and status sit
 behind a 32-bit AXI4-Lite port in the west column.
 
-Column k (k = 0 to 3) serves lane k in the south row and lane k + 4 in the
-north row. Lane l takes ``ld_data[64l+63:64l]`` and drives
+The top has COLUMNS = ceil(N/2) columns. Column k serves lane k in the south
+row and, where k + COLUMNS < N, lane k + COLUMNS in the north row. At N = 8
+column k serves lanes k and k + 4, and at N = 7 column 3 serves lane 3
+only. Lane l takes ``ld_data[64l+63:64l]`` and drives
 ``st_data[64l+63:64l]``.
 
 Top units
@@ -44,10 +46,11 @@ Unit                  Contents
                       link
 ``vpu_sequencer``     decode, interlock, beat issue and the write-back
                       schedule of every bank
-``vpu_scale_file``    four entries of sixteen E8M0 block scales (512 flops),
-                      read by the sequencer at issue
-``vpu_column`` (4)    uop staging register, two load stages for its two
-                      lanes, and its slice of the store buffer
+``vpu_scale_file``    four entries of 2N E8M0 block scales (64N flops), read
+                      by the sequencer at issue
+``vpu_column``        one in each column: uop staging register, the load
+                      stages of its one or two lanes, and its slice of the
+                      store buffer
 ``vpu_axil_port``     AXI4-Lite slave, the only logic on ``cfg_clk``
 ``vpu_csr``           configuration and status registers, performance and
                       error counters, on ``clk``
@@ -158,12 +161,13 @@ VDOT with the clear flag set does not read vd, and vd then counts as no
 register of its bank. Within one uop the read bits name at
 most one register of each bank.
 
-The store buffer has eight entries of 512 bits, each column holding its two
-lanes' 128 bits of every entry. The sequencer issues a store beat only while
-it holds a free credit, and a credit comes back when a beat leaves
-(``st_valid`` and ``st_ready`` high). Eight entries cover the loop from issue
-to the return of a credit, so a store streams at one beat a cycle while
-``st_ready`` stays high.
+The store buffer has eight entries of 64N bits, and each column holds the
+64 bits of each of its lanes in every entry. The sequencer issues a store
+beat only while it holds a free credit. A beat that leaves at edge x
+(``st_valid`` and ``st_ready`` high) frees its credit for a store uop
+registered at x + 1. Eight entries cover the loop from issue to the return
+of a credit, so a store streams at one beat a cycle while ``st_ready``
+stays high.
 
 Ordering without a scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,14 +222,18 @@ to seven cycles while that VDOT's write-backs pass.
 Block scales
 ~~~~~~~~~~~~
 
-The sequencer reads the scales of an FP8 beat at issue and sends them with
-the uop. For beat b it reads scale[sel1][2b], scale[sel1][2b+1],
-scale[sel2][2b] and scale[sel2][2b+1]. Each column gives its south lane the
-scales of block 2b and its north lane those of block 2b + 1, which are the
-blocks that those lanes hold in beat b. A VSCALE never changes a
-beat that has already issued. Its beat is written into the scale file at
-a + 1, and the earliest VDOT uop after it is registered at a + 2 and reads
-the new scales.
+A register has 2N blocks of 32 bytes, and each scale-file entry holds 2N
+scales, one for each block. A VSCALE takes one load beat and writes byte
+2N*i + k of it into scale k of entry i, for k below 2N, so the 8N bytes of
+the beat fill the file.
+
+In beat b, lane l holds FP8 block (N*b + l) div 4 of every register. The
+sequencer reads the scales of an FP8 beat at issue and sends each lane the
+scales of its block from entries sel1 and sel2 with the uop. At N = 8 the
+south lanes hold block 2b and the north lanes block 2b + 1. A VSCALE never
+changes a beat that has already issued. Its beat is written into the scale
+file at a + 1, and the earliest VDOT uop after it is registered at a + 2
+and reads the new scales.
 
 Clocks
 ------
