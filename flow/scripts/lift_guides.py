@@ -6,7 +6,7 @@ lift_guides.py --lef TECH_LEF --layers LOW HIGH [--zone N] [--room N]
 
 GUIDES is a guide file as read_guides takes it (a net's name, then its
 boxes "x1 y1 x2 y2 LAYER" between "(" and ")"), TRUNK the list that
-held_eco.tcl writes of the trunk nets and their pins:
+trunk_lift.tcl writes of the trunk nets and their pins:
 
     grid X0 XSTEP NX XMAX Y0 YSTEP NY YMAX
     net NAME

@@ -195,6 +195,10 @@ set trunk_low_shapes 0
 set clock_nets 0
 set examples {}
 lassign $rules_params(trunk,$level) trunk_low trunk_high
+set partitions {}
+foreach key [array names rules_params trunk,*] {
+  lappend partitions [string range $key [string length trunk,] end]
+}
 set trunk_level [[$tech findLayer $trunk_low] getRoutingLevel]
 # stubs under 5 um below the trunk layers are allowed
 set stub [expr {round([env_or RULES_TRUNK_STUB_UM 5.0] * $dbu)}]
@@ -224,7 +228,10 @@ foreach net [$block getNets] {
     }
   }
 
-  # a trunk net is a clock net that clocks no register or macro directly
+  # A trunk net is a clock net whose loads are buffers, inverters or the
+  # clock pins of hardened partitions. A partition is a block macro named
+  # after one of the levels that the rules give trunk layers, so an SRAM
+  # macro is a leaf sink.
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
@@ -232,7 +239,9 @@ foreach net [$block getNets] {
   set trunk 1
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      if {![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]] &&
+          !([$master isBlock] && [$master getName] in $partitions)} {
         set trunk 0
         break
       }

@@ -36,17 +36,18 @@ set hold_setup_margin 12
 set sizing_steps 20
 
 # trunk wire below the trunk layers
-# A trunk net is a clock net whose loads are all buffers or inverters, as
-# in the rule report, which allows it stubs of 5 um below M6. Where the
-# global router found no room on M6 and M7 for a trunk net with the tree's
-# double-spacing rule, it dropped the rule for that net and the detailed
-# router, which keeps it, ran the net below M6 (every such segment of the
-# first three one-pass routes was on one of those nets). Such a net loses
-# the rule for the round's route, so that it takes the tracks that the
-# global router finds for it; the coupling that it then has is read from
-# the extraction of the stage's result in the run's record. The wires are
-# read as the router left them: the extraction below splits them where
-# other wires join them, into pieces that can each be under the stub.
+# A trunk net is a clock net whose loads are buffers, inverters or the
+# lanes' clk pins, as in the rule report, which allows it stubs of 5 um
+# below M6. Where the global router found no room on M6 and M7 for a trunk
+# net with the tree's double-spacing rule, it dropped the rule for that
+# net and the detailed router, which keeps it, ran the net below M6 (every
+# such segment of the first three one-pass routes was on one of those
+# nets). Such a net loses the rule for the round's route, so that it takes
+# the tracks that the global router finds for it; the coupling that it
+# then has is read from the extraction of the stage's result in the run's
+# record. The wires are read as the router left them: the extraction below
+# splits them where other wires join them, into pieces that can each be
+# under the stub.
 proc vpu_low_trunk {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -61,7 +62,9 @@ proc vpu_low_trunk {} {
     set trunk 1
     foreach term [$net getITerms] {
       if {[$term isInputSignal] || [[$term getMTerm] getSigType] eq "CLOCK"} {
-        if {![regexp {^(BUF|INV|CKINV|HB)} [[[$term getInst] getMaster] getName]]} {
+        set master [[$term getInst] getMaster]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]] &&
+            !([$master isBlock] && [$master getName] eq "vpu_lane")} {
           set trunk 0
           break
         }

@@ -1,8 +1,8 @@
 # trunk guides onto M6 and M7
-# A trunk net is a clock net whose loads are all buffers or inverters, as
-# in the rule report. Its pins and the gcell grid go to lift_guides.py,
-# which moves the net's guides away from its pins onto the trunk layers,
-# and the lifted guides replace the global route's.
+# A trunk net is a clock net whose loads are buffers, inverters or the
+# lanes' clk pins, as in the rule report. Its pins and the gcell grid go
+# to lift_guides.py, which moves the net's guides away from its pins onto
+# the trunk layers, and the lifted guides replace the global route's.
 set block [ord::get_db_block]
 set grid [$block getGCellGrid]
 if {$grid eq "NULL"} {
@@ -28,7 +28,9 @@ foreach net [$block getNets] {
   set trunk 1
   foreach term [$net getITerms] {
     if {[$term isInputSignal] || [[$term getMTerm] getSigType] eq "CLOCK"} {
-      if {![regexp {^(BUF|INV|CKINV|HB)} [[[$term getInst] getMaster] getName]]} {
+      set master [[$term getInst] getMaster]
+      if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]] &&
+          !([$master isBlock] && [$master getName] eq "vpu_lane")} {
         set trunk 0
         break
       }

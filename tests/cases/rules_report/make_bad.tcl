@@ -83,5 +83,31 @@ $encoder addPoint [expr {[$die xMin] + 5 * $dbu}] [expr {[$die yMin] + 20 * $dbu
 $encoder addPoint [expr {[$die xMin] + 8 * $dbu}] [expr {[$die yMin] + 20 * $dbu + 9}]
 $encoder end
 
+# an SRAM's write clock from a buffer, 10 um on M2: a leaf net, not trunk
+set sram ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set sram $inst
+    break
+  }
+}
+if {$sram eq ""} {
+  error "no SRAM macro in the lane"
+}
+set leaf_driver [odb::dbInst_create $block $master bad_leaf_driver]
+set leaf [odb::dbNet_create $block bad_leaf]
+$leaf setSigType CLOCK
+[$leaf_driver findITerm Y] connect $leaf
+set write_clock [$sram findITerm wclk]
+$write_clock disconnect
+$write_clock connect $leaf
+set wire [odb::dbWire_create $leaf]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[ord::get_db_tech] findLayer M2] ROUTED
+$encoder addPoint [expr {[$die xMin] + 2 * $dbu}] [expr {[$die yMin] + 30 * $dbu + 9}]
+$encoder addPoint [expr {[$die xMin] + 12 * $dbu}] [expr {[$die yMin] + 30 * $dbu + 9}]
+$encoder end
+
 puts "bad database: $moved abuts its neighbour, [$net getName] runs on the M6 track at [expr {double($y) / $dbu}] um"
 write_db $::env(BAD_DB)
