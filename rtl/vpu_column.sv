@@ -1,4 +1,6 @@
-module vpu_column (
+module vpu_column #(
+  parameter int ROWS = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -14,22 +16,17 @@ module vpu_column (
   input  logic        uop_clear,
   input  logic [1:0]  uop_fmt1,
   input  logic [1:0]  uop_fmt2,
-  input  logic [7:0]  uop_south_scale1,
-  input  logic [7:0]  uop_south_scale2,
-  input  logic [7:0]  uop_north_scale1,
-  input  logic [7:0]  uop_north_scale2,
+  input  logic [8*ROWS-1:0]  uop_scale1,
+  input  logic [8*ROWS-1:0]  uop_scale2,
   input  logic [3:0]  uop_flag_clear,
 
   input  logic        ld_capture,
-  input  logic [63:0] ld_south,
-  input  logic [63:0] ld_north,
-  output logic [63:0] ld_stage_south,
-  output logic [63:0] ld_stage_north,
+  input  logic [64*ROWS-1:0] ld_data,
+  output logic [64*ROWS-1:0] ld_stage,
 
   input  logic        st_ready,
   output logic        st_valid,
-  output logic [63:0] st_south,
-  output logic [63:0] st_north,
+  output logic [64*ROWS-1:0] st_data,
 
   output logic        lane_rst_n,
   output logic        lane_uop_valid,
@@ -44,16 +41,11 @@ module vpu_column (
   output logic [1:0]  lane_uop_fmt1,
   output logic [1:0]  lane_uop_fmt2,
   output logic [3:0]  lane_uop_flag_clear,
-  output logic [7:0]  south_scale1,
-  output logic [7:0]  south_scale2,
-  output logic [7:0]  north_scale1,
-  output logic [7:0]  north_scale2,
-  output logic [63:0] south_ld_data,
-  output logic [63:0] north_ld_data,
-  input  logic [63:0] south_st_data,
-  input  logic [63:0] north_st_data,
-  input  logic [3:0]  south_flags,
-  input  logic [3:0]  north_flags,
+  output logic [8*ROWS-1:0]  lane_scale1,
+  output logic [8*ROWS-1:0]  lane_scale2,
+  output logic [64*ROWS-1:0] lane_ld_data,
+  input  logic [64*ROWS-1:0] lane_st_data,
+  input  logic [4*ROWS-1:0]  lane_flags,
 
   output logic [3:0]  flags
 );
@@ -98,10 +90,8 @@ module vpu_column (
     lane_uop_clear <= uop_clear;
     lane_uop_fmt1 <= uop_fmt1;
     lane_uop_fmt2 <= uop_fmt2;
-    south_scale1 <= uop_south_scale1;
-    south_scale2 <= uop_south_scale2;
-    north_scale1 <= uop_north_scale1;
-    north_scale2 <= uop_north_scale2;
+    lane_scale1 <= uop_scale1;
+    lane_scale2 <= uop_scale2;
   end
 
   // load data, stage 1 at the transfer and stage 2 with the load uop
@@ -123,13 +113,11 @@ module vpu_column (
   );
 
   always_ff @(posedge clk_stage1) begin
-    ld_stage_south <= ld_south;
-    ld_stage_north <= ld_north;
+    ld_stage <= ld_data;
   end
 
   always_ff @(posedge clk_stage2) begin
-    south_ld_data <= ld_stage_south;
-    north_ld_data <= ld_stage_north;
+    lane_ld_data <= ld_stage;
   end
 
   // the lanes drive a store beat three edges after this stage holds its uop
@@ -146,25 +134,24 @@ module vpu_column (
   assign capture = store_delay[2];
 
   // store buffer of a head register on st_data and a backlog of seven entries
-  logic [127:0] head_data;
-  logic         head_valid;
-  logic [127:0] backlog [7];
-  logic [2:0]   backlog_read;
-  logic [2:0]   backlog_write;
-  logic [2:0]   backlog_count;
-  logic         take;
-  logic         head_free;
-  logic         backlog_empty;
-  logic         head_load;
-  logic         refill;
-  logic         bypass;
-  logic         keep;
+  logic [64*ROWS-1:0] head_data;
+  logic               head_valid;
+  logic [64*ROWS-1:0] backlog [7];
+  logic [2:0]         backlog_read;
+  logic [2:0]         backlog_write;
+  logic [2:0]         backlog_count;
+  logic               take;
+  logic               head_free;
+  logic               backlog_empty;
+  logic               head_load;
+  logic               refill;
+  logic               bypass;
+  logic               keep;
 
   assign st_valid = head_valid && rst_n;
-  assign st_south = head_data[63:0];
-  assign st_north = head_data[127:64];
+  assign st_data = head_data;
 
-  // keep st_ready two gates from the 128 head flops because it arrives late
+  // keep st_ready two gates from the head flops because it arrives late
   assign take = st_valid && st_ready;
   assign head_free = !head_valid || st_ready;
   assign backlog_empty = backlog_count == 3'd0;
@@ -205,10 +192,10 @@ module vpu_column (
       .gated_clk   (clk_entry)
     );
 
-    logic [127:0] data;
+    logic [64*ROWS-1:0] data;
 
     always_ff @(posedge clk_entry) begin
-      data <= {north_st_data, south_st_data};
+      data <= lane_st_data;
     end
 
     assign backlog[i] = data;
@@ -216,15 +203,23 @@ module vpu_column (
 
   always_ff @(posedge clk) begin
     if (head_load)
-      head_data <= backlog_empty ? {north_st_data, south_st_data} : backlog[backlog_read];
+      head_data <= backlog_empty ? lane_st_data : backlog[backlog_read];
   end
 
-  // flags of both lanes
+  // flags of the column's lanes
+  logic [3:0] any_flags;
+
+  always_comb begin
+    any_flags = '0;
+    for (int r = 0; r < ROWS; r++)
+      any_flags = any_flags | lane_flags[4*r +: 4];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       flags <= '0;
     else
-      flags <= south_flags | north_flags;
+      flags <= any_flags;
   end
 
 endmodule

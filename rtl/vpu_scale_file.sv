@@ -1,21 +1,24 @@
-module vpu_scale_file (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+module vpu_scale_file #(
+  parameter int N = 8,
+  parameter int SLOTS = 2
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
 
-  input  logic         write,
-  input  logic [511:0] write_data,
+  input  logic               write,
+  input  logic [64*N-1:0]    write_data,
 
-  input  logic [1:0]   sel1,
-  input  logic [1:0]   sel2,
-  input  logic [2:0]   beat,
-  output logic [7:0]   scale1_even,
-  output logic [7:0]   scale1_odd,
-  output logic [7:0]   scale2_even,
-  output logic [7:0]   scale2_odd
+  input  logic [1:0]         sel1,
+  input  logic [1:0]         sel2,
+  input  logic [2:0]         beat,
+  output logic [8*SLOTS-1:0] scale1,
+  output logic [8*SLOTS-1:0] scale2
 );
 
-  logic [7:0] scale [4][16];
+  localparam int BLOCKS = 2 * N;
+
+  logic [7:0] scale [4][BLOCKS];
   logic       clk_file;
 
   vpu_clock_gate u_gate (
@@ -25,22 +28,35 @@ module vpu_scale_file (
     .gated_clk   (clk_file)
   );
 
-  // byte 16i+k of the beat is scale k of entry i
+  // byte 2N*i + k of the beat is scale k of entry i
   always_ff @(posedge clk_file) begin
     for (int i = 0; i < 4; i++) begin
-      for (int k = 0; k < 16; k++) begin
+      for (int k = 0; k < BLOCKS; k++) begin
         if (!rst_n)
           scale[i][k] <= 8'd127;
         else
-          scale[i][k] <= write_data[128*i + 8*k +: 8];
+          scale[i][k] <= write_data[8*(BLOCKS*i + k) +: 8];
       end
     end
   end
 
-  // blocks 2b and 2b+1 of beat b
-  assign scale1_even = scale[sel1][{beat, 1'b0}];
-  assign scale1_odd = scale[sel1][{beat, 1'b1}];
-  assign scale2_even = scale[sel2][{beat, 1'b0}];
-  assign scale2_odd = scale[sel2][{beat, 1'b1}];
+  // slot s of beat b holds block (N*b div 4) + s
+  for (genvar s = 0; s < SLOTS; s++) begin : slot
+    logic [3:0] block;
+
+    if (N * 7 / 4 + s < BLOCKS) begin : in_range
+      assign block = 4'(N * beat / 4 + s);
+    end
+    else begin : past_end
+      logic [4:0] wide;
+
+      // no lane uses a slot past the last block, so it reads the last block
+      assign wide = 5'(N * beat / 4 + s);
+      assign block = wide < 5'(BLOCKS) ? wide[3:0] : 4'(BLOCKS - 1);
+    end
+
+    assign scale1[8*s +: 8] = scale[sel1][block];
+    assign scale2[8*s +: 8] = scale[sel2][block];
+  end
 
 endmodule

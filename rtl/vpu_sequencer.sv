@@ -1,4 +1,6 @@
-module vpu_sequencer (
+module vpu_sequencer #(
+  parameter int SLOTS = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -19,10 +21,8 @@ module vpu_sequencer (
   output logic [1:0]  scale_sel1,
   output logic [1:0]  scale_sel2,
   output logic [2:0]  scale_beat,
-  input  logic [7:0]  scale1_even,
-  input  logic [7:0]  scale1_odd,
-  input  logic [7:0]  scale2_even,
-  input  logic [7:0]  scale2_odd,
+  input  logic [8*SLOTS-1:0] scale1,
+  input  logic [8*SLOTS-1:0] scale2,
   output logic        scale_write,
 
   input  logic [3:0]  flag_clear,
@@ -44,10 +44,8 @@ module vpu_sequencer (
   output logic        uop_clear,
   output logic [1:0]  uop_fmt1,
   output logic [1:0]  uop_fmt2,
-  output logic [7:0]  uop_south_scale1,
-  output logic [7:0]  uop_south_scale2,
-  output logic [7:0]  uop_north_scale1,
-  output logic [7:0]  uop_north_scale2,
+  output logic [8*SLOTS-1:0] uop_scale1,
+  output logic [8*SLOTS-1:0] uop_scale2,
   output logic [3:0]  uop_flag_clear
 );
 
@@ -262,10 +260,8 @@ module vpu_sequencer (
     uop_clear <= clear;
     uop_fmt1 <= fmt1;
     uop_fmt2 <= fmt2;
-    uop_south_scale1 <= scale1_even;
-    uop_south_scale2 <= scale2_even;
-    uop_north_scale1 <= scale1_odd;
-    uop_north_scale2 <= scale2_odd;
+    uop_scale1 <= scale1;
+    uop_scale2 <= scale2;
   end
 
   // store credits, one for each store buffer entry

@@ -42,7 +42,24 @@ module vpu_top #(
   output logic [8*(N+1)-1:0] scan_out
 );
 
-  localparam int COLUMNS = N / 2;
+  localparam int COLUMNS = (N + 1) / 2;
+
+  // Lane l of beat b holds block (N*b + l) div 4. The scale file reads the
+  // blocks of a beat from block N*b div 4 upward, and slot() is the lane's
+  // place among them.
+  function automatic int slot(int beat, int lane);
+    return (N * beat % 4 + lane) / 4;
+  endfunction
+
+  function automatic int beat_blocks();
+    int most = 0;
+    for (int b = 0; b < 8; b++)
+      if (slot(b, N - 1) + 1 > most)
+        most = slot(b, N - 1) + 1;
+    return most;
+  endfunction
+
+  localparam int SLOTS = beat_blocks();
 
   // resets and clocks
   logic core_rst_n;
@@ -100,10 +117,8 @@ module vpu_top #(
   logic [1:0]  scale_sel1;
   logic [1:0]  scale_sel2;
   logic [2:0]  scale_beat;
-  logic [7:0]  scale1_even;
-  logic [7:0]  scale1_odd;
-  logic [7:0]  scale2_even;
-  logic [7:0]  scale2_odd;
+  logic [8*SLOTS-1:0] scale1;
+  logic [8*SLOTS-1:0] scale2;
   logic        scale_write;
   logic [3:0]  flag_clear;
   logic        busy;
@@ -124,13 +139,13 @@ module vpu_top #(
   logic        uop_clear;
   logic [1:0]  uop_fmt1;
   logic [1:0]  uop_fmt2;
-  logic [7:0]  uop_south_scale1;
-  logic [7:0]  uop_south_scale2;
-  logic [7:0]  uop_north_scale1;
-  logic [7:0]  uop_north_scale2;
+  logic [8*SLOTS-1:0] uop_scale1;
+  logic [8*SLOTS-1:0] uop_scale2;
   logic [3:0]  uop_flag_clear;
 
-  vpu_sequencer u_sequencer (
+  vpu_sequencer #(
+    .SLOTS (SLOTS)
+  ) u_sequencer (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
@@ -148,10 +163,8 @@ module vpu_top #(
     .scale_sel1       (scale_sel1),
     .scale_sel2       (scale_sel2),
     .scale_beat       (scale_beat),
-    .scale1_even      (scale1_even),
-    .scale1_odd       (scale1_odd),
-    .scale2_even      (scale2_even),
-    .scale2_odd       (scale2_odd),
+    .scale1           (scale1),
+    .scale2           (scale2),
     .scale_write      (scale_write),
     .flag_clear       (flag_clear),
     .busy             (busy),
@@ -171,21 +184,22 @@ module vpu_top #(
     .uop_clear        (uop_clear),
     .uop_fmt1         (uop_fmt1),
     .uop_fmt2         (uop_fmt2),
-    .uop_south_scale1 (uop_south_scale1),
-    .uop_south_scale2 (uop_south_scale2),
-    .uop_north_scale1 (uop_north_scale1),
-    .uop_north_scale2 (uop_north_scale2),
+    .uop_scale1       (uop_scale1),
+    .uop_scale2       (uop_scale2),
     .uop_flag_clear   (uop_flag_clear)
   );
 
-  logic [63:0]  ld_stage [N];
-  logic [511:0] scale_data;
+  logic [63:0]     ld_stage [N];
+  logic [64*N-1:0] scale_data;
 
   for (genvar l = 0; l < N; l++) begin : scale_beat_lane
     assign scale_data[64*l +: 64] = ld_stage[l];
   end
 
-  vpu_scale_file u_scale_file (
+  vpu_scale_file #(
+    .N     (N),
+    .SLOTS (SLOTS)
+  ) u_scale_file (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
@@ -194,13 +208,29 @@ module vpu_top #(
     .sel1        (scale_sel1),
     .sel2        (scale_sel2),
     .beat        (scale_beat),
-    .scale1_even (scale1_even),
-    .scale1_odd  (scale1_odd),
-    .scale2_even (scale2_even),
-    .scale2_odd  (scale2_odd)
+    .scale1      (scale1),
+    .scale2      (scale2)
   );
 
-  // column k serves lane k in the south row and lane k + N/2 in the north row
+  // block scales of each lane for the uop's beat
+  logic [7:0] uop_lane_scale1 [N];
+  logic [7:0] uop_lane_scale2 [N];
+
+  for (genvar l = 0; l < N; l++) begin : lane_block
+    logic [7:0] beat_scale1 [8];
+    logic [7:0] beat_scale2 [8];
+
+    for (genvar b = 0; b < 8; b++) begin : beat
+      assign beat_scale1[b] = uop_scale1[8*slot(b, l) +: 8];
+      assign beat_scale2[b] = uop_scale2[8*slot(b, l) +: 8];
+    end
+
+    assign uop_lane_scale1[l] = beat_scale1[uop_beat];
+    assign uop_lane_scale2[l] = beat_scale2[uop_beat];
+  end
+
+  // Column k serves lane k in the south row and lane k + COLUMNS in the north
+  // row. At odd N the last column has no north lane.
   logic        lane_rst_n [COLUMNS];
   logic        lane_uop_valid [COLUMNS];
   logic [1:0]  lane_uop_kind [COLUMNS];
@@ -223,7 +253,37 @@ module vpu_top #(
   logic [3:0]  column_flags [COLUMNS];
 
   for (genvar k = 0; k < COLUMNS; k++) begin : column
-    vpu_column u_column (
+    localparam int ROWS = k + COLUMNS < N ? 2 : 1;
+
+    logic [8*ROWS-1:0]  uop_row_scale1;
+    logic [8*ROWS-1:0]  uop_row_scale2;
+    logic [64*ROWS-1:0] ld_row;
+    logic [64*ROWS-1:0] ld_stage_row;
+    logic [64*ROWS-1:0] st_row;
+    logic [8*ROWS-1:0]  row_scale1;
+    logic [8*ROWS-1:0]  row_scale2;
+    logic [64*ROWS-1:0] row_ld_data;
+    logic [64*ROWS-1:0] row_st_data;
+    logic [4*ROWS-1:0]  row_flags;
+
+    for (genvar r = 0; r < ROWS; r++) begin : row
+      localparam int LANE = k + r * COLUMNS;
+
+      assign uop_row_scale1[8*r +: 8] = uop_lane_scale1[LANE];
+      assign uop_row_scale2[8*r +: 8] = uop_lane_scale2[LANE];
+      assign ld_row[64*r +: 64] = ld_data[64*LANE +: 64];
+      assign ld_stage[LANE] = ld_stage_row[64*r +: 64];
+      assign st_data[64*LANE +: 64] = st_row[64*r +: 64];
+      assign lane_scale1[LANE] = row_scale1[8*r +: 8];
+      assign lane_scale2[LANE] = row_scale2[8*r +: 8];
+      assign lane_ld_data[LANE] = row_ld_data[64*r +: 64];
+      assign row_st_data[64*r +: 64] = lane_st_data[LANE];
+      assign row_flags[4*r +: 4] = lane_flags[LANE];
+    end
+
+    vpu_column #(
+      .ROWS (ROWS)
+    ) u_column (
       .clk                 (clk),
       .rst_n               (core_rst_n),
       .scan_en             (scan_en),
@@ -238,20 +298,15 @@ module vpu_top #(
       .uop_clear           (uop_clear),
       .uop_fmt1            (uop_fmt1),
       .uop_fmt2            (uop_fmt2),
-      .uop_south_scale1    (uop_south_scale1),
-      .uop_south_scale2    (uop_south_scale2),
-      .uop_north_scale1    (uop_north_scale1),
-      .uop_north_scale2    (uop_north_scale2),
+      .uop_scale1          (uop_row_scale1),
+      .uop_scale2          (uop_row_scale2),
       .uop_flag_clear      (uop_flag_clear),
       .ld_capture          (ld_capture),
-      .ld_south            (ld_data[64*k +: 64]),
-      .ld_north            (ld_data[64*(k+COLUMNS) +: 64]),
-      .ld_stage_south      (ld_stage[k]),
-      .ld_stage_north      (ld_stage[k+COLUMNS]),
+      .ld_data             (ld_row),
+      .ld_stage            (ld_stage_row),
       .st_ready            (st_ready),
       .st_valid            (column_st_valid[k]),
-      .st_south            (st_data[64*k +: 64]),
-      .st_north            (st_data[64*(k+COLUMNS) +: 64]),
+      .st_data             (st_row),
       .lane_rst_n          (lane_rst_n[k]),
       .lane_uop_valid      (lane_uop_valid[k]),
       .lane_uop_kind       (lane_uop_kind[k]),
@@ -265,16 +320,11 @@ module vpu_top #(
       .lane_uop_fmt1       (lane_uop_fmt1[k]),
       .lane_uop_fmt2       (lane_uop_fmt2[k]),
       .lane_uop_flag_clear (lane_uop_flag_clear[k]),
-      .south_scale1        (lane_scale1[k]),
-      .south_scale2        (lane_scale2[k]),
-      .north_scale1        (lane_scale1[k+COLUMNS]),
-      .north_scale2        (lane_scale2[k+COLUMNS]),
-      .south_ld_data       (lane_ld_data[k]),
-      .north_ld_data       (lane_ld_data[k+COLUMNS]),
-      .south_st_data       (lane_st_data[k]),
-      .north_st_data       (lane_st_data[k+COLUMNS]),
-      .south_flags         (lane_flags[k]),
-      .north_flags         (lane_flags[k+COLUMNS]),
+      .lane_scale1         (row_scale1),
+      .lane_scale2         (row_scale2),
+      .lane_ld_data        (row_ld_data),
+      .lane_st_data        (row_st_data),
+      .lane_flags          (row_flags),
       .flags               (column_flags[k])
     );
   end
