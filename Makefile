@@ -175,6 +175,11 @@ signoff_step = @mkdir -p $(CI_SIGNOFF); \
 ci-top-bench:
 	$(call signoff_step,signoff/vpu_top.toml --only $(CI_BENCH) --out $(CI_SIGNOFF)/ci_top_bench,ci_top_bench)
 
+# the top's bench at the other lane counts
+.PHONY: ci-top-bench-lanes
+ci-top-bench-lanes:
+	scripts/bench_lanes.sh 6 7
+
 ci-lane-bench:
 	$(call signoff_step,signoff/vpu_lane.toml --only $(CI_BENCH) --out $(CI_SIGNOFF)/ci_lane_bench,ci_lane_bench)
 
@@ -216,8 +221,8 @@ ci-test-%:
 
 # Every step runs in its own make, so the first failure ends the list and the
 # summary still prints.
-CI_STEPS := ci-top-bench ci-lane-bench ci-top-coverage ci-lane-coverage ci-top-mutants \
-	ci-lane-place ci-gate ci-floorplan ci-rules \
+CI_STEPS := ci-top-bench ci-top-bench-lanes ci-lane-bench ci-top-coverage ci-lane-coverage \
+	ci-top-mutants ci-lane-place ci-gate ci-floorplan ci-rules \
 	ci-lane-early ci-top-synth ci-top-early \
 	$(addprefix ci-test-,$(CI_TESTS))
 

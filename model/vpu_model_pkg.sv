@@ -2,14 +2,9 @@ package vpu_model_pkg;
 
   import vpu_arith_pkg::*;
 
-  localparam int LANES = 8;
   localparam int BEATS = 8;
-  localparam int BEAT_BITS = 64 * LANES;
-  localparam int REG_BITS = BEAT_BITS * BEATS;
   localparam int REGS = 32;
-  localparam int ELEMENTS = REG_BITS / 32;
   localparam int SCALE_ENTRIES = 4;
-  localparam int SCALES = 16;
 
   localparam logic [3:0] OP_VDOT = 4'd1;
   localparam logic [3:0] OP_VLOAD = 4'd2;
@@ -26,11 +21,6 @@ package vpu_model_pkg;
   localparam logic [11:0] ADDR_STORES = 12'h01C;
   localparam logic [11:0] ADDR_STALLS = 12'h020;
 
-  localparam logic [31:0] ID_VALUE = {16'h5650, 8'd1, 8'(LANES)};
-
-  typedef logic [BEAT_BITS-1:0] beat_t;
-  typedef logic [REG_BITS-1:0] vector_t;
-
   typedef struct packed {
     logic [35:0] ignored;
     logic [1:0]  sel2;
@@ -43,12 +33,6 @@ package vpu_model_pkg;
     logic [4:0]  vd;
     logic [3:0]  opcode;
   } op_t;
-
-  // expected store beat, compared only when known
-  typedef struct {
-    beat_t data;
-    bit    known;
-  } store_beat_t;
 
   function automatic op_t make_vdot(int vd, int vs1, int vs2, bit clear, int fmt1, int fmt2,
                                      int sel1, int sel2);
@@ -97,7 +81,27 @@ package vpu_model_pkg;
     return 0;
   endfunction
 
-  class vpu_model;
+  function automatic logic [31:0] id_value(int lanes);
+    return {16'h5650, 8'd1, 8'(lanes)};
+  endfunction
+
+  // a register has 8 beats of 8N bytes and 2N blocks of 32 bytes, and
+  // scale k of an entry applies to block k
+  class vpu_model #(int LANES = 8);
+
+    localparam int BEAT_BITS = 64 * LANES;
+    localparam int REG_BITS = BEAT_BITS * BEATS;
+    localparam int ELEMENTS = REG_BITS / 32;
+    localparam int SCALES = 2 * LANES;
+
+    typedef logic [BEAT_BITS-1:0] beat_t;
+    typedef logic [REG_BITS-1:0] vector_t;
+
+    // expected store beat, compared only when known
+    typedef struct {
+      beat_t data;
+      bit    known;
+    } store_beat_t;
 
     vector_t     registers [REGS];
     bit          known [REGS];
@@ -166,6 +170,7 @@ package vpu_model_pkg;
       bit          inputs_known;
 
       inputs_known = known[op.vs1] && known[op.vs2] && (op.clear || known[op.vd]);
+      // word j lies in block j / 8 at every N
       for (int j = 0; j < ELEMENTS; j++) begin
         scale1 = scales[op.sel1][j / 8];
         scale2 = scales[op.sel2][j / 8];
@@ -210,6 +215,7 @@ package vpu_model_pkg;
           count(stores);
         end
         OP_VSCALE: begin
+          // byte 2N*i + k of the beat is scale k of entry i
           for (int i = 0; i < SCALE_ENTRIES; i++)
             for (int k = 0; k < SCALES; k++)
               scales[i][k] = load_beats[0][8*(SCALES*i+k) +: 8];

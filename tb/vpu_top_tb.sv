@@ -1,9 +1,23 @@
 `timescale 1ns / 1ps
 
-module vpu_top_tb;
+module vpu_top_tb #(
+  parameter int LANES = 8
+);
 
   import vpu_arith_pkg::*;
   import vpu_model_pkg::*;
+
+  typedef vpu_model #(LANES) model_t;
+  typedef model_t::beat_t beat_t;
+  typedef model_t::vector_t vector_t;
+  typedef model_t::store_beat_t store_beat_t;
+
+  localparam int BEAT_BITS = 64 * LANES;
+  localparam int REG_BITS = BEAT_BITS * BEATS;
+  localparam int ELEMENTS = REG_BITS / 32;
+  localparam int SCALES = 2 * LANES;
+  localparam int POSITIONS = 2 * LANES;
+  localparam logic [31:0] ID_VALUE = id_value(LANES);
 
   localparam int SCAN_BITS = 8 * (LANES + 1);
   localparam int FP8_PRODUCTS = 8;
@@ -58,7 +72,13 @@ module vpu_top_tb;
   logic [SCAN_BITS-1:0] scan_in = '0;
   logic [SCAN_BITS-1:0] scan_out;
 
+  // The gate-level runs build this bench around a netlist, which has no
+  // parameter, so N is passed only in builds that define VPU_TOP_LANES.
+`ifdef VPU_TOP_LANES
+  vpu_top #(.N(LANES)) dut (
+`else
   vpu_top dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .axi_aresetn(axi_aresetn),
@@ -136,7 +156,7 @@ module vpu_top_tb;
     longint      response_edge;
   } axi_result_t;
 
-  vpu_model model;
+  model_t   model;
   outputs_t seen;
 
   longint edge_count = 0;
@@ -164,6 +184,7 @@ module vpu_top_tb;
   longint illegal_edges [$];
   longint load_edges [$];
   longint store_edges [$];
+  beat_t  store_data [$];
   bit     dirty [REGS];
   bit     core_reset_log [0:131071];
   bit     store_waiting = 0;
@@ -429,6 +450,7 @@ module vpu_top_tb;
         end
       end
       store_edges.push_back(at_edge);
+      store_data.push_back(seen.st_data);
     end
     store_waiting = seen.st_valid && !st_ready;
     store_waiting_data = seen.st_data;
@@ -1310,7 +1332,7 @@ module vpu_top_tb;
 
     // element 2l+u of a beat lies in lane l and is worked on by DPU u
     function automatic int element_index(int beat, int position);
-      return 16 * beat + position;
+      return POSITIONS * beat + position;
     endfunction
 
     function automatic logic [7:0] e4m3_power(int k);
@@ -1537,7 +1559,7 @@ module vpu_top_tb;
       int          lead;
       int          fmt1;
       int          fmt2;
-      bit          reached [16][36];
+      bit          reached [POSITIONS][36];
       dpu_result_t result;
 
       count = (group == 0) ? E4M3_CASES : (group == 1) ? MIXED_CASES : BF16_CASES;
@@ -1548,7 +1570,7 @@ module vpu_top_tb;
 
       for (int round = 0; round < (count + BEATS - 1) / BEATS; round++) begin
         for (int beat = 0; beat < BEATS; beat++) begin
-          for (int position = 0; position < 16; position++) begin
+          for (int position = 0; position < POSITIONS; position++) begin
             index = (BEATS * round + beat + position) % count;
             j = element_index(beat, position);
             case (group)
@@ -1585,8 +1607,8 @@ module vpu_top_tb;
       quiesce();
     endtask
 
-    // each flag raised by one element alone, at every position in turn
-    task automatic flag_positions();
+    // each flag raised by one element alone, at every position from first on
+    task automatic flag_positions(int first = 0);
       logic [31:0] trigger [4];
       logic [31:0] partner [4];
       logic [3:0]  raised [4];
@@ -1611,7 +1633,7 @@ module vpu_top_tb;
       for (int flag = 0; flag < 4; flag++) begin
         sources2 = {ELEMENTS{partner[flag]}};
         push_load(22, sources2);
-        for (int position = 0; position < 16; position++) begin
+        for (int position = first; position < POSITIONS; position++) begin
           j = element_index((position + flag) % BEATS, position);
           sources1 = '0;
           sources1[32*j +: 32] = trigger[flag];
@@ -2605,6 +2627,155 @@ module vpu_top_tb;
       store_all();
     endtask
 
+    // block scales and lanes at every N
+
+    function automatic logic [31:0] fp32_integer(int value);
+      int lead;
+      lead = $clog2(value + 1) - 1;
+      return {1'b0, 8'(127 + lead), 23'((value - (1 << lead)) << (23 - lead))};
+    endfunction
+
+    // 4 x 2^(scale1 + scale2 - 254) in every word, from E4M3 ones
+    function automatic vector_t scaled_fours(beat_t scales, int sel1, int sel2);
+      vector_t expected;
+      int      block;
+      int      exponent;
+      for (int j = 0; j < ELEMENTS; j++) begin
+        block = j / 8;
+        exponent = 2 + int'(scales[8*(SCALES*sel1 + block) +: 8])
+                   + int'(scales[8*(SCALES*sel2 + block) +: 8]) - 254;
+        expected[32*j +: 32] = {1'b0, 8'(127 + exponent), 23'd0};
+      end
+      return expected;
+    endfunction
+
+    // the store beats from index first, word by word
+    task automatic expect_stored(int first, vector_t expected, string what);
+      vector_t stored;
+      int      misses;
+      if (store_data.size() < first + BEATS) begin
+        fail($sformatf("%s: %0d store beats, expected %0d", what, store_data.size() - first, BEATS));
+        return;
+      end
+      for (int b = 0; b < BEATS; b++)
+        stored[BEAT_BITS*b +: BEAT_BITS] = store_data[first + b];
+      misses = 0;
+      for (int j = 0; j < ELEMENTS; j++) begin
+        if (stored[32*j +: 32] !== expected[32*j +: 32]) begin
+          misses++;
+          if (misses <= 4)
+            fail($sformatf("%s: word %0d (beat %0d, lane %0d) is %h, expected %h", what, j,
+                           j / (2 * LANES), (j % (2 * LANES)) / 2, stored[32*j +: 32],
+                           expected[32*j +: 32]));
+        end
+      end
+      if (misses > 4)
+        fail($sformatf("%s: %0d words wrong in all", what, misses));
+    endtask
+
+    task automatic vdot_fours(op_t op, beat_t scales, string what);
+      int first;
+      push_load(0, '0);
+      push_op(op);
+      first = store_data.size();
+      push_store(0);
+      wait_links_idle();
+      expect_stored(first, scaled_fours(scales, op.sel1, op.sel2), what);
+    endtask
+
+    // entries 0 to 2 at 127, 100 + k and 120 + k, so that a VDOT with
+    // sel1 = 1 gives 4 x 2^(k - 27) in block k
+    task automatic test_block_scales();
+      beat_t scales;
+      int    first;
+
+      start_up();
+      scales = {BEAT_BITS / 8{8'd127}};
+      for (int k = 0; k < SCALES; k++) begin
+        scales[8*(SCALES + k) +: 8] = 8'(100 + k);
+        scales[8*(2*SCALES + k) +: 8] = 8'(120 + k);
+      end
+      push_scale(scales);
+      push_load(1, {REG_BITS / 8{8'h38}});
+      push_load(2, {REG_BITS / 8{8'h38}});
+      first = store_data.size();
+      vdot_fours(op_t'(64'h0150_8201), scales, "VDOT with sel1 = 1");
+      if (store_data.size() > first && store_data[first][223:192] !== 32'h3300_0000)
+        fail($sformatf("word 6 is %h, expected 33000000", store_data[first][223:192]));
+
+      // the other entries, on both sources
+      vdot_fours(make_vdot(0, 1, 2, 0, 1, 1, 2, 1), scales, "VDOT with sel1 = 2, sel2 = 1");
+      vdot_fours(make_vdot(0, 2, 1, 0, 1, 1, 0, 2), scales, "VDOT with sel1 = 0, sel2 = 2");
+      quiesce();
+      store_all();
+    endtask
+
+    // entry 3 takes the last 2N bytes of the VSCALE beat
+    task automatic test_scale_write();
+      beat_t scales;
+
+      start_up();
+      push_load(1, {REG_BITS / 8{8'h38}});
+      push_load(2, {REG_BITS / 8{8'h38}});
+      scales = {BEAT_BITS / 8{8'd127}};
+      vdot_fours(op_t'(64'h0350_8201), scales, "VDOT with sel1 = 3 on the reset scales");
+
+      for (int k = 0; k < SCALES; k++)
+        scales[8*(3*SCALES + k) +: 8] = 8'd131;
+      push_scale(scales);
+      vdot_fours(op_t'(64'h0350_8201), scales, "VDOT with sel1 = 3, entry 3 at 131");
+
+      for (int k = 0; k < SCALES; k++) begin
+        scales[8*(2*SCALES + k) +: 8] = 8'(110 + k);
+        scales[8*(3*SCALES + k) +: 8] = 8'(130 + k);
+      end
+      push_scale(scales);
+      vdot_fours(op_t'(64'h0350_8201), scales, "VDOT with sel1 = 3, entry 3 at 130 + k");
+      vdot_fours(make_vdot(0, 1, 2, 0, 1, 1, 2, 3), scales, "VDOT with sel1 = 2, sel2 = 3");
+      quiesce();
+      store_all();
+    endtask
+
+    // lane N-1 in the store data, a VDOT result and the flags
+    task automatic test_last_lane();
+      vector_t     value;
+      vector_t     sources1;
+      vector_t     sources2;
+      vector_t     expected;
+      logic [31:0] word;
+      int          first;
+
+      start_up();
+      for (int b = 0; b < BEATS; b++)
+        for (int l = 0; l < LANES; l++)
+          value[BEAT_BITS*b + 64*l +: 64] = {32'hA5C3_0000, 24'd0, 4'(b), 4'(l)};
+      push_load(5, value);
+      first = store_data.size();
+      push_store(5);
+      wait_links_idle();
+      expect_stored(first, value, "VSTORE after VLOAD");
+
+      // BF16 word j of v1 is j + 1 and v2 is one, so word j of the sum is j + 1
+      for (int j = 0; j < ELEMENTS; j++) begin
+        word = fp32_integer(j + 1);
+        sources1[32*j +: 32] = {16'd0, word[31:16]};
+        sources2[32*j +: 32] = 32'h0000_3F80;
+        expected[32*j +: 32] = word;
+      end
+      push_load(21, sources1);
+      push_load(22, sources2);
+      push_op(make_vdot(20, 21, 22, 1, 0, 0, 0, 0));
+      first = store_data.size();
+      push_store(20);
+      wait_links_idle();
+      expect_stored(first, expected, "BF16 VDOT");
+
+      quiesce();
+      flag_positions(POSITIONS - 2);
+      quiesce();
+      store_all();
+    endtask
+
   endclass
 
   bench_tests tests;
@@ -2633,6 +2804,9 @@ module vpu_top_tb;
       "reset_random": tests.test_reset_random();
       "reset_transfer": tests.test_reset_transfer();
       "random": tests.test_random();
+      "block_scales": tests.test_block_scales();
+      "scale_write": tests.test_scale_write();
+      "last_lane": tests.test_last_lane();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
