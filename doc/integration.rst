@@ -70,6 +70,12 @@ input pins exceed that at SS (686.1 ps at lane 7's ``scan_in[3]``), as the
 project's lane clock slew check reports; the integrator of the lane must
 hold its input pins to 320 ps.
 
+Every signal pin of both levels' models has a timing arc, except pins that
+connect to nothing inside the unit or are held when the models are written:
+``scan_en``, ``op_data[63:28]``, ``axi_awaddr[1:0]``, ``axi_araddr[1:0]``,
+``axi_wdata[31:4]`` and ``axi_wstrb[3:1]``. ``make views`` checks this and
+fails on any other pin without an arc.
+
 The kit's extraction rules hold one corner, so a single SPEF serves every
 corner. Separate SPEF files per corner are not written yet.
 
@@ -174,6 +180,13 @@ own 400 MHz clock aligned to those edges, or on ``clk`` with ``cfg_phase``
 as its enable. In the second case the master's paths to and from the unit
 are two ``clk`` cycles long, and the core's constraints give them a
 multicycle path with ``cfg_phase`` as the written reason.
+
+The timing models are written without ``cfg_clk``, so that every AXI4-Lite
+arc is related to a rising edge of ``clk`` and counts the path through the
+clock gate. The models cannot show which ``clk`` edges ``cfg_clk`` rises
+at, so the core gives these paths two ``clk`` cycles for setup, with hold
+checked at the launch edge (``-setup 2`` and ``-hold 1``), whichever clock
+its master runs on.
 
 Link budgets
 ------------

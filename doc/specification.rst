@@ -504,7 +504,10 @@ the installed kit, outside the repository. They only tighten the kit.
   over the whole outline, for the core's L2 request and debug routes.
 
 A rule report from each routed level counts trunk wire below its layers,
-signal wire on reserved tracks and unpadded listed cells.
+signal wire on reserved tracks and unpadded listed cells. A trunk net is a
+clock net whose loads are buffers, inverters or the clock pins of a
+hardened partition, so the nets from the column taps to the lanes' clock
+pins are trunk. A net that clocks a register or an SRAM is a leaf net.
 
 Targets
 -------
