@@ -122,3 +122,11 @@ top-one-pass-5,vpu_top,6_final,18.5,,7.6,,0,45430.6,35432,"final report of round
 signoff-one5,vpu_top,post_route,18.5,,7.6,,0,,35432,"signoff run on the fifth one-pass attempt (configuration in the working tree, build/signoff_one5): SIGNOFF FAIL, 30 passed, failed: record (the configuration's name has no row); slack, electrical, gatesim 24/24, mutants, equiv, routing, DRC, LVS, IR, clocks pass"
 signoff-lane-s6,vpu_lane,base,16.0,,7.4,,0,,,"signoff run signoff/vpu_lane.toml on the unchanged lane layout with the lane checks waiting four edges after arming (build/signoff_lane_s6): SIGNOFF PASS vpu_lane: 30 passed"
 top-one-pass-6,vpu_top,5_2_route,,,,0,0,,,"scripts of cd68cec (stacked-load rule over every run of three or more loads) from the fifth attempt's synthesis, to detailed route only (build/vpu_top_one6, 8 threads): 4 runs moved into blocks; route 9709/1074/512/12/0 in 78 min; rule report: no run at the west edge, 2 elsewhere (column 0 entry 2 clknet_3_5_0 6.0 um and column 1 clk_stage1 root 5.5 um, both M5); post-route stage not run"
+signoff-lane-s7,vpu_lane,base,16.0,,7.4,,0,,,"lane rebuilt from a clean build folder at 3fb3da5 (make lane-gds, 26.5 min on 8 threads): LEF and Liberty byte-identical to views/vpu_lane; signoff run signoff/vpu_lane.toml --record (build/signoff_lane_s7): SIGNOFF PASS vpu_lane: 29 passed; own lane checks (rules, flat, SLVT, scan shift) and xcheck and read_schedule on the new top RTL pass (build/checks_s7_lane)"
+ci-dry-s7,both,ci,,,,,,,,"clean clone of 9ccf15d with an emptied environment, beside an 8-thread route: make ci 27 passed, 0 failed in 20 min 34 s (ci-top-bench-lanes 64 s)"
+top-one-pass-7,vpu_top,5_2_route,,,,0,0,,,"scripts of 3fb3da5 (one-pass flow as the default, lane clk nets as trunk, new RTL) from a clean build folder, 8 threads: synthesis to global route 12 min; trunk lift 405 nets, the four lane clk nets among them; detailed route 9930/1035/566/2/2/0 in 87 min; rule report on 6_final: 1 run, column 0 clk_stage1 6.8 um on M5 at (50.40, 67.01), the lane clk nets clean"
+top-one-pass-7,vpu_top,6_4_post_1,6.2,,-24.0,,0,,,"post-route round 1 (12 threads): routed setup +6.2, hold -24.0 ps (WC and BC in one session), cfg_clk +20.3 at BC; 1 cell sized for setup, 1938 cells new, resized or moved; route 9681/955/491/9/0, 47 min with its BC session"
+top-one-pass-7,vpu_top,6_4_post_2,26.5,,1.0,,0,,,"round 2: routed setup +26.5, hold +1.0 ps, 2 slew misses; 2 trunk runs (column 0 clk_stage1 6.8 um M5, column 1 entry 5 5.3 um M5); 106 cells; route 9509/1122/568/1/0"
+top-one-pass-7,vpu_top,6_4_post_3,5.7,,-2.0,,0,,,"round 3: routed setup +5.7, hold -2.0 ps, 4 slew misses; 3 trunk runs (column 0 clk_stage1 5.7 um M5, column 1 entry 0 5.1 um M5, column 2 entry 6 5.3 um M4); 3 cells sized, 106 cells; entry 6 net routed without its rule"
+top-one-stack-h,vpu_top,crop,,,,,0,,,"scripts/crop_route.sh on round 1's routed database, window 38 58 72 92 um, net column 0 clk_stage1 (driver and two loads in one column at x = 50), loads as placed, 1 thread: M5 6.83 um (longest piece 3.22 um), M6 14.02, M7 5.76 um"
+top-one-stack-i,vpu_top,crop,,,,,0,,,"same window and net, trial spread (each load sharing a column with another pin of the net within two stubs steps sideways by one load pitch more than the last, 2.62 and 5.24 um): M5 4.76 um (longest piece 1.98 um), M6 10.32, M7 7.30 um; 0 violations"

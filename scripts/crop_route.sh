@@ -1,6 +1,6 @@
 #!/bin/bash
 # usage: crop_route.sh TOP_HOME DB "X0 Y0 X1 Y1" NET TRIAL OUT [X]
-# TRIAL: placed, moved (loads to x = X um), wide, blocked or stacked
+# TRIAL: placed, moved (loads to x = X um), wide, blocked, stacked or spread
 set -euo pipefail
 
 home=$(realpath "$1")

@@ -95,6 +95,36 @@ switch $::env(CROP_TRIAL) {
     vpu_stacked_trunks
     detailed_placement
   }
+  spread {
+    # loads that share a column with another pin of the net within two
+    # stubs step sideways, one pitch more each, so that no two pins of the
+    # net stand in one column
+    set width [expr {round(1.2 * $dbu)}]
+    set reach [expr {round(2 * $::env(VPU_TRUNK_STUB) * $dbu)}]
+    set pins {}
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] found x y
+      lappend pins [list [$term getInst] $x $y [$term isInputSignal]]
+    }
+    set step 0
+    foreach pin [lsort -integer -index 2 $pins] {
+      lassign $pin inst x y load
+      if {!$load} {
+        continue
+      }
+      foreach other $pins {
+        lassign $other other_inst other_x other_y
+        if {$other_inst ne $inst && abs($other_x - $x) <= $width && abs($other_y - $y) < $reach} {
+          incr step
+          set pitch [expr {[[$inst getMaster] getWidth] + $dbu}]
+          $inst setLocation [expr {[lindex [$inst getLocation] 0] + $step * $pitch}] [lindex [$inst getLocation] 1]
+          utl::info FLW 962 "crop: [$inst getName] stepped [expr {$step * $pitch / double($dbu)}] um sideways"
+          break
+        }
+      }
+    }
+    detailed_placement
+  }
   default {
     utl::error FLW 961 "crop: no trial $::env(CROP_TRIAL)"
   }
