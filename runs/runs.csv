@@ -130,3 +130,6 @@ top-one-pass-7,vpu_top,6_4_post_2,26.5,,1.0,,0,,,"round 2: routed setup +26.5, h
 top-one-pass-7,vpu_top,6_4_post_3,5.7,,-2.0,,0,,,"round 3: routed setup +5.7, hold -2.0 ps, 4 slew misses; 3 trunk runs (column 0 clk_stage1 5.7 um M5, column 1 entry 0 5.1 um M5, column 2 entry 6 5.3 um M4); 3 cells sized, 106 cells; entry 6 net routed without its rule"
 top-one-stack-h,vpu_top,crop,,,,,0,,,"scripts/crop_route.sh on round 1's routed database, window 38 58 72 92 um, net column 0 clk_stage1 (driver and two loads in one column at x = 50), loads as placed, 1 thread: M5 6.83 um (longest piece 3.22 um), M6 14.02, M7 5.76 um"
 top-one-stack-i,vpu_top,crop,,,,,0,,,"same window and net, trial spread (each load sharing a column with another pin of the net within two stubs steps sideways by one load pitch more than the last, 2.62 and 5.24 um): M5 4.76 um (longest piece 1.98 um), M6 10.32, M7 7.30 um; 0 violations"
+top-one-pass-7,vpu_top,6_4_post_4,13.1,,6.1,,0,,,"round 4 only times round 3's route: setup +13.1, hold +6.1 ps (WC and BC), 3 slew misses, 1 trunk run (column 0 clk_stage1 5.5 um M5, already without its rule): status missed; stage 2 h 35 min on 12 threads; 398 router markers"
+top-one-pass-7,vpu_top,6_final,12.7,,5.8,,0,,33459,"post_route final: corner reports func WC setup +12.7, BC hold +5.8, TC hold +15.8 ps; 8193 hold buffers, 33459 standard cells and 8 lanes; own checks (build/checks_s7_top): flat setup +12.7, hold +5.8 func and +2.1 shift at FF, insertion 584.7 ps, cfg_clk 515.4 ps, skew 74.9/70.4 ps, SLVT, scan shift (72 chains) and lane clock and pin slew pass, rule report fails (1 run, 5.5 um on M5); make views-top: 1276 of 1276 pins with arcs, 72 exempt"
+signoff-top-s7,vpu_top,post_route,12.7,,5.8,,0,,33459,"signoff run signoff/vpu_top.toml --record on top-one-pass-7 (tree of e8a9110, build/signoff_top_s7, 10 threads): SIGNOFF FAIL vpu_top: 28 passed; failed: clocks (clock slew at TT 72.9 ps against 60 ps, 24 of 6634 pins, column 0 ld_stage), electrical (3 pins over 320 ps at SS, 389.6 ps at u_scale_file.scale[1][65]/D); hold FF +5.8, TT +15.8, SS +26.4 ps; gatesim 24/24, mutants 96.7/70.0%, DRC, LVS, IR pass; its figures were not kept in runs/signoff.csv"

@@ -1,5 +1,5 @@
 top-one-pass: the top in one pass on the lane's timed views
-==========================================================
+===========================================================
 
 Release 1.0's top is the flow's route followed by seven repair rounds,
 two of which name nets and coordinates of one database. This run builds
@@ -540,24 +540,24 @@ Fifth attempt by stage
   tree-stage rule, which then asked every load of a net to stand in one
   column, left it alone.
 
-=====  =========================  ===========================  ==================
-round  routed, WC and BC          repair                       route
-=====  =========================  ===========================  ==================
-1      setup +36.0, hold -73.2,   14 slew and 929 hold         9,534 ... 0
+=====  =========================  ============================  ==================
+round  routed, WC and BC          repair                        route
+=====  =========================  ============================  ==================
+1      setup +36.0, hold -73.2,   14 slew and 929 hold          9,534 ... 0
        2 slew misses; cfg_clk     buffers (setup +4.0, hold
        hold at BC alone -20.3     +20.0 on estimates); 139
                                   hold buffers into cfg_clk;
                                   flops_0_3's net without
                                   the rule
-2      setup +0.6, hold -5.4,     2 cells sized (setup +29.4),  9,730 ... 0 in
-       2 slew misses; cfg_clk     16 slew and 142 hold          49.3 min
+2      setup +0.6, hold -5.4,     2 cells sized (setup +29.4),   9,730 ... 0 in
+       2 slew misses; cfg_clk     16 slew and 142 hold           49.3 min
        +16.0                      buffers (hold +20.0, setup
                                   +29.4 on estimates)
 3      setup +18.3, hold +7.6,    none; the only item left
        no slew miss; cfg_clk      was flops_0_3's net, which
        +20.3                      had run below M6 without
                                   its rule on both routes
-=====  =========================  ===========================  ==================
+=====  =========================  ============================  ==================
 
 Round 1's hold repair had no setup margin, and took setup from +36.0 to
 +4.0 ps on estimates; from round 2 on it keeps 12 ps (commit
@@ -644,6 +644,90 @@ entry 2 tree (``clknet_3_5_0``, at 83.90, 68.93 um) and 5.5 um on M5 of
 column 1's ``clk_stage1`` root (150.62, 72.26 um). The post-route stage
 was not run on it.
 
+Seventh attempt: the default flow
+---------------------------------
+
+The one-pass flow became the default (commit ``4ec15b3``), and the top's
+RTL, the trunk definition and the models changed (run lane-counts). The
+machine's build cache was empty, so both levels were built from nothing:
+the lane from ``make lane-gds`` (26.5 min on 8 threads), its timed views,
+and the top from a worktree at ``3fb3da5`` (``make top-final``, 8 threads,
+then ``make top-post-route``, 12 threads). The lane's LEF and Liberty came
+out byte-identical to those under ``views/vpu_lane``.
+
+- Synthesis to global route: 12 min. The tree stage moved 16 stacked
+  trunk loads into blocks (cfg_clk's root and ``vpu_clock_flops_0_3``) and
+  no clock gate. The guide lift took 405 trunk nets, the four nets into
+  the lanes' clk pins among them.
+- Detailed route: 9,930, 1,035, 566, 2, 2 and 0 violations, 87 min. The
+  rule report on the flow's final database reads one run below M6, 6.8 um
+  on M5 of column 0's ``clk_stage1`` tree, and none on the lane clk nets.
+
+The post-route stage ran three rounds, each of which routed the block
+again:
+
+=====  ===========================  ==========================  ===================
+round  routed, WC and BC            repair                      trunk runs below M6
+=====  ===========================  ==========================  ===================
+1      setup +6.2, hold -24.0 ps,   1,938 cells                 1 (6.8 um)
+       1 slew miss
+2      setup +26.5, hold +1.0 ps,   106 cells                   2 (6.8, 5.3 um)
+       2 slew misses
+3      setup +5.7, hold -2.0 ps,    3 sized, 106 cells          3 (5.7, 5.1, 5.3 um)
+       4 slew misses
+=====  ===========================  ==========================  ===================
+
+The fourth round only timed the third route and ended ``missed``:
+setup +13.1 ps and hold +6.1 ps (WC and BC in one session), 3 slew
+misses and one trunk run, 5.5 um on M5 of column 0's ``clk_stage1`` net,
+which had already lost its rule in round 1. The stage took 2 h 35 min.
+Its corner reports read setup +12.7 ps at WC and hold +5.8 ps at BC and
++15.8 ps at TC in func.
+
+The column 0 run is where the net's driver and two loads stand in one
+column at x = 50 um, 3.3 and 2.1 um apart, which the tree stage's rule
+for stacked loads (three loads or more over twice a stub) passes over.
+The other runs of the four routes were between two or three pins of one
+trunk net in one column or row, 4 to 5 um apart. A cropped route of the
+column 0 net on round 1's database (runs top-one-stack-h and -i) read
+6.83 um of M5 with its pins as placed and 4.76 um, no piece over 1.98 um,
+with each load that shares a column with another pin stepped sideways
+by one load pitch more than the last. The rule is not in the flow yet: it
+belongs in the tree stage, which would rebuild the top from its tree.
+
+Sign-off and own checks on the stage's result (scripts of ``e8a9110``):
+
+==================================  ====================  ===================
+figure                              seventh attempt       release 1.0
+==================================  ====================  ===================
+setup at sign-off, SS               +12.7 ps              +32.8 ps
+hold at sign-off, FF                +5.8 ps               +3.9 ps
+setup, flat at SS                   +12.7 ps              +16.0 ps
+hold, flat at FF, func and shift    +5.8 and +2.1 ps      +3.9 and +2.5 ps
+clk insertion at SS, flat           584.7 ps              591.1 ps
+cfg_clk insertion at SS, flat       515.4 ps              546.9 ps
+skew across the hierarchy, SS / FF  74.9 / 70.4 ps        67.9 / 46.1 ps
+standard cells in the top           33,459                33,435
+hold buffers in the netlist         8,193                 8,108
+slew over 320 ps at sign-off        3 pins at SS          none (no limit
+                                                          on lane pins and
+                                                          ports then)
+clock slew at TT                    24 pins over 60 ps    met
+trunk runs below M6 (rule report)   1, 5.5 um             0
+router's check, markers             398                   475
+==================================  ====================  ===================
+
+``make views-top`` wrote Liberty views in which every signal pin has an
+arc but the 72 listed (1,276 of 1,276 a corner), the AXI4-Lite pins
+related to ``clk``. SLVT share, scan shift (72 chains) and the lane clock
+and pin slew check pass; the rule report fails. ``signoff run signoff/vpu_top.toml --record`` (``build/signoff_top_s7``, 10 threads) gave ``SIGNOFF FAIL vpu_top (not signed off): 28 passed; failed: clocks, electrical``: slack in every mode and corner, gate-level runs (24 of 24), mutants (96.7% and 70.0%), equivalence, routing, DRC, LVS and static IR pass. The figures it wrote to ``runs/signoff.csv`` were not kept, since the run is no sign-off.
+
+Setup at sign-off is below 1.0's, and the skew at FF is 24.3 ps over it:
+the latest flop at both corners is a scale-file register
+(``u_scale_file.scale[0][60]``, 584.7 ps at SS, 399.3 ps at FF) and the
+earliest a column 3 store register at SS and a lane register at FF. The
+paths were not read further.
+
 State
 -----
 
@@ -671,3 +755,12 @@ instances in the top, over the 34,000 cells planned for it (sign-off's
 size check reads the synthesized netlist, 22,409 cells, against one and a
 half times that). Round 1's hold margin of 20 ps put in 929 hold buffers,
 against 544 with 12 ps on the fourth attempt (33,504 instances).
+
+The seventh attempt, the first on the default flow, is the first full build
+with the nets into the lanes' clk pins counted as trunk, and they ran on M6
+and M7. Its sign-off fails on 3 slew pins at SS and on the clock slew of 24
+pins at TT, and its rule report reads one run (5.5 um on M5 in a column of
+a trunk net's pins), all three listed in ``signoff/pending``. The runs of
+its four routes lie between two or three pins of a trunk net in one column
+or row, a class that the tree stage's rule for stacked loads does not
+take yet.
