@@ -55,20 +55,15 @@ into a lane's scan inputs up to 15 ps worse than the lane's model, where
 the top's tree gives about 38 ps of slew at the lane's ``clk`` at FF
 (run m3-top-eco5).
 
-Until run m3-top-eco5 the models were written with ideal clocks, which
-leaves the tree out of every arc (the top's ``clk`` to ``st_valid`` read
-201 ps at SS, against an insertion of about 600 ps). The top's flow up to
-the second repair's third round still reads the lane through such views
-(``build/vpu_lane_route/views``); the fourth and fifth rounds, the
-wire-edit round after them, sign-off and ``make views`` read the timed ones
-(``build/vpu_lane_route/views_timed``).
+Every stage of the top's flow, sign-off and ``make views`` read the lane
+through its timed views (``build/vpu_lane_route/views_timed``), written
+with the slew that the top's tree gives the lane's ``clk`` at each corner.
 
 The lane's models give its input pins no slew limit, and the unit's ports
 have none either, so a tool that reads the models checks no slew at a lane
-pin or a port. The cells inside allow 320 ps. On release 1.0's top, 32 lane
-input pins exceed that at SS (686.1 ps at lane 7's ``scan_in[3]``), as the
-project's lane clock slew check reports; the integrator of the lane must
-hold its input pins to 320 ps.
+pin or a port. The cells inside allow 320 ps, so the top's flow and
+sign-off hold every pin to that limit, and an integrator of the lane must
+hold its input pins to it too.
 
 Every signal pin of both levels' models has a timing arc, except pins that
 connect to nothing inside the unit or are held when the models are written:
@@ -83,9 +78,9 @@ The register file has a typical view only, so every Liberty arc through a
 bank, and the lane's power, are estimates.
 
 The views under ``views/`` were written from the routed lane of run
-m3-lane-route and the routed top of run m3-top-eco7 (the wire-edit round
-after the fifth round of the second repair), each with its clock
-propagated.
+m3-lane-route (rebuilt unchanged in run signoff-lane-s7) and the routed
+top of run top-one-pass-7, each with its clock propagated. That top is not
+signed off: its open items are listed in ``signoff/pending``.
 
 Placing the unit
 ----------------
@@ -162,16 +157,15 @@ the 100 ps across the hierarchy: its link flops should be clocked within
 37.5 ps of that mean, so that the two ends of every link path are at most
 100 ps apart. The issue stage has the same budget on the operation link.
 
-On the routed top of run m3-top-eco7 (try 17 after the fifth round of its
-second post-route repair and the wire-edit round), flat timing at SS gave
-591.1 ps from the ``clk`` pin to the latest flop, one of lane 5's, and
-523.2 ps to the earliest, with the lane clock pins reached at up to
-383.1 ps and within 11.9 ps of each other, and ``cfg_clk`` reached its
-flops at up to 546.9 ps. The skew across the hierarchy was 67.9 ps at SS
-and 46.1 ps at FF. The port budgets count from the mean arrival at the
-port registers, which sign-off measured on that layout at 510.5 ps at SS
-(401.3 ps at TT, 336.9 ps at FF), with the registers within 33.0 ps of it;
-for ``cfg_clk``, 510.0 ps within 1.5 ps.
+On the routed top of run top-one-pass-7, flat timing at SS gave 584.7 ps
+from the ``clk`` pin to the latest flop, a scale-file register, and
+440.6 ps to the earliest, with the lane clock pins within 4.4 ps of each
+other, and ``cfg_clk`` reached its flops at up to 515.4 ps. The skew
+across the hierarchy was 74.9 ps at SS and 70.4 ps at FF. The port budgets
+count from the mean arrival at the port registers, which sign-off
+measured on that layout at 493.5 ps at SS (387.7 ps at TT, 325.3 ps at
+FF), with the registers within 36.6 ps of it; for ``cfg_clk``, 479.4 ps
+within 4.4 ps.
 
 ``cfg_clk`` is made inside the unit by a clock gate on ``clk`` and has no
 port. It rises at every second rising edge of ``clk``, at the end of each
