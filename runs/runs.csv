@@ -133,3 +133,4 @@ top-one-stack-i,vpu_top,crop,,,,,0,,,"same window and net, trial spread (each lo
 top-one-pass-7,vpu_top,6_4_post_4,13.1,,6.1,,0,,,"round 4 only times round 3's route: setup +13.1, hold +6.1 ps (WC and BC), 3 slew misses, 1 trunk run (column 0 clk_stage1 5.5 um M5, already without its rule): status missed; stage 2 h 35 min on 12 threads; 398 router markers"
 top-one-pass-7,vpu_top,6_final,12.7,,5.8,,0,,33459,"post_route final: corner reports func WC setup +12.7, BC hold +5.8, TC hold +15.8 ps; 8193 hold buffers, 33459 standard cells and 8 lanes; own checks (build/checks_s7_top): flat setup +12.7, hold +5.8 func and +2.1 shift at FF, insertion 584.7 ps, cfg_clk 515.4 ps, skew 74.9/70.4 ps, SLVT, scan shift (72 chains) and lane clock and pin slew pass, rule report fails (1 run, 5.5 um on M5); make views-top: 1276 of 1276 pins with arcs, 72 exempt"
 signoff-top-s7,vpu_top,post_route,12.7,,5.8,,0,,33459,"signoff run signoff/vpu_top.toml --record on top-one-pass-7 (tree of e8a9110, build/signoff_top_s7, 10 threads): SIGNOFF FAIL vpu_top: 28 passed; failed: clocks (clock slew at TT 72.9 ps against 60 ps, 24 of 6634 pins, column 0 ld_stage), electrical (3 pins over 320 ps at SS, 389.6 ps at u_scale_file.scale[1][65]/D); hold FF +5.8, TT +15.8, SS +26.4 ps; gatesim 24/24, mutants 96.7/70.0%, DRC, LVS, IR pass; its figures were not kept in runs/signoff.csv"
+ci-dry-s7b,both,ci,,,,,,,,"clean clone of 235c2a3 with an emptied environment, machine otherwise idle: make ci 27 passed, 0 failed in 11 min 58 s"

@@ -80,8 +80,8 @@ top's testbench at six and seven lanes, `coverage` for both levels and
 the floorplan and scan check and the rule report on the placed lane;
 `signoff run --early` on both levels; and the tests that show each of the
 project's own checks failing on a bad input. A run on a clean clone of
-commit `9ccf15d`, with an emptied environment and an 8-thread route beside
-it, took 20 min 34 s (27 passed, 0 failed).
+commit `235c2a3`, with an emptied environment, took 11 min 58 s (27
+passed, 0 failed).
 
 | Command | Result |
 |---|---|
