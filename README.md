@@ -24,7 +24,7 @@ The figures below come from one build from an empty build folder: the
 lane from `make lane-gds` (run signoff-lane-s7, at the lane's unchanged
 files of `3fb3da5`) and the top from `make top-final` and `make
 top-post-route` at commit `3fb3da5` (run top-one-pass-7), with the top's
-views and own checks at `e8a9110` and sign-off at `e8a9110`. The lane is
+views, own checks and sign-off at `e8a9110`. The lane is
 signed off (`SIGNOFF PASS vpu_lane: 29 passed`, with `--record`); its LEF
 and Liberty came out byte-identical to release 1.0's. The top is not
 signed off: sign-off fails its slew and clock-slew checks on a few pins,
