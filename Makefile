@@ -140,8 +140,8 @@ lane-picture: lane-place
 top-picture: top-place
 	flow/common/picture.sh $(BUILD)/vpu_top vpu_top doc/figures/vpu_top_placed.png
 
-# routed pictures from each level's final GDS, the top's after post-route
-# repair
+# routed pictures from each level's final GDS, the top's after its ECO
+# stage
 TOP_PICTURE_VARIANT ?= $(TOP_STAGE)
 PICTURES ?= doc/figures
 
@@ -257,12 +257,13 @@ results:
 	$(MAKE) --no-print-directory lane-route-views
 	$(MAKE) --no-print-directory top-final NUM_CORES=$(RESULT_CORES)
 	$(MAKE) --no-print-directory top-post-route
+	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory views
 
 # the project's own checks on the routed levels; each runs, and any failure
 # fails the target
 LANE_FINAL = $(LANE_ROUTE_RESULTS)/6_final
-TOP_STAGE ?= post_route
+TOP_STAGE ?= eco
 TOP_FINAL = $(TOP_HOME)/results/asap7/vpu_top/$(TOP_STAGE)/6_final
 OWN_CHECKS := rules_lane rules_top flat_lane flat_top vt_lane vt_top scan_lane scan_top xcheck read_schedule clk_slew
 # the lane views that the top's slew at the lane clk pins is read with
@@ -452,6 +453,79 @@ $(TOP_POST)/6_final.gds: $(TOP_BASE)/6_final.odb $(TOP_HOME)/stamps/post_route.s
 	$(top_post_orfs) do-gds
 	for corner in $(TOP_CORNERS); do for mode in func shift; do \
 	  $(top_post_orfs) CORNERS=$$corner VPU_MODE=$$mode VPU_SDC_DIR=$(CURDIR)/flow/sdc \
+	    RUN_LOG_NAME_STEM=6_corner_$${corner}_$$mode RUN_SCRIPT=$(CURDIR)/flow/common/corner_report.tcl run || exit 1; \
+	done; done
+
+# ECO stage of the top
+# flow/vpu_top/post_eco.tcl mends, on the post-route stage's routed
+# database, what its last round leaves: register clock pins over
+# VPU_ECO_CLOCK_SLEW at TC (the clock slew limit of 60 ps less a margin
+# for the routed leaf against its estimate), trunk wire below M6, and slew
+# and capacitance at VPU_ECO_SLEW_MARGIN per cent, with hold repaired where
+# its moves leave a miss. Only the nets on the cells that it edits are
+# routed again. With VPU_ECO_ROUTE = held, every other net is held as
+# fixed shapes (flow/scripts/held_def.py hold), the listed nets are routed
+# among them (flow/vpu_top/eco_route.tcl), their wires are spliced into
+# the edit's DEF (held_def.py splice) and flow/vpu_top/eco_apply.tcl
+# builds the stage's database from it; with incremental, post_eco.tcl
+# routes the listed nets in the same session with the global router's
+# incremental mode and the detailed router, which on the first build of
+# this stage stopped on pins without access points (DRT-1231) twice in its
+# third iteration. Then the record of the nets whose wires changed
+# (flow/vpu_top/eco_kept.tcl), the final report, the GDS and the timing at
+# each corner and mode, as after the post-route stage. It runs at the
+# post-route stage's thread count.
+VPU_ECO_CLOCK_SLEW := 50
+VPU_ECO_SLEW_MARGIN := 10
+VPU_ECO_ROUTE := held
+TOP_ECO_VARIANT ?= eco
+TOP_ECO = $(TOP_HOME)/results/asap7/vpu_top/$(TOP_ECO_VARIANT)
+TOP_ECO_REPORTS = $(TOP_HOME)/reports/asap7/vpu_top/$(TOP_ECO_VARIANT)
+top_eco_orfs = $(top_route_orfs) FLOW_VARIANT=$(TOP_ECO_VARIANT) NUM_CORES=$(POST_ROUTE_CORES) \
+	VPU_ECO_CLOCK_SLEW=$(VPU_ECO_CLOCK_SLEW) VPU_ECO_SLEW_MARGIN=$(VPU_ECO_SLEW_MARGIN) VPU_ECO_ROUTE=$(VPU_ECO_ROUTE)
+ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
+held_def = $(PYTHON) flow/scripts/held_def.py
+
+# the stamp follows the scripts and the settings
+$(TOP_HOME)/stamps/eco.stamp: FORCE
+	@mkdir -p $(@D)
+	@echo "VPU_ECO_CLOCK_SLEW=$(VPU_ECO_CLOCK_SLEW) VPU_ECO_SLEW_MARGIN=$(VPU_ECO_SLEW_MARGIN) VPU_ECO_ROUTE=$(VPU_ECO_ROUTE)" > $@.settings
+	@$(content_stamp) $@ $@.settings flow/vpu_top/post_eco.tcl flow/vpu_top/eco_route.tcl flow/vpu_top/eco_apply.tcl \
+	  flow/scripts/held_def.py flow/common/corner_report.tcl flow/scripts/marker_classes.tcl \
+	  flow/vpu_top/trunk_room.tcl flow/vpu_top/trunk_lift.tcl flow/scripts/lift_guides.py
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO)/6_final.gds: $(TOP_POST)/6_final.gds $(TOP_HOME)/stamps/eco.stamp \
+		$(addprefix $(TOP_INPUTS)/,vpu_top.flow.sdc setup.tcl vpu_lane_WC.lib vpu_lane_BC.lib vpu_lane_TC.lib)
+	@mkdir -p $(TOP_ECO)
+	rm -f $(TOP_ECO)/6_5_eco_* $(TOP_ECO)/6_1_fill.odb
+	cp $(TOP_POST)/6_1_fill.odb $(TOP_ECO)/6_5_eco_in.odb
+	cp $(TOP_POST)/6_final.spef $(TOP_ECO)/6_5_eco_in.spef
+	$(top_eco_orfs) CORNERS='WC BC TC' RUN_LOG_NAME_STEM=6_5_eco RUN_SCRIPT=$(CURDIR)/flow/vpu_top/post_eco.tcl run
+	if [ "$(VPU_ECO_ROUTE)" = held ]; then \
+	  $(held_def) hold $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(TOP_ECO)/6_5_eco_edit.def $(TOP_ECO)/6_5_eco_nets.txt \
+	    $(TOP_ECO)/6_5_eco_cells.txt $(TOP_ECO)/6_5_eco_held.def $(TOP_ECO)/6_5_eco_route.txt && \
+	  $(top_eco_orfs) RUN_LOG_NAME_STEM=6_5_eco_route RUN_SCRIPT=$(CURDIR)/flow/vpu_top/eco_route.tcl run && \
+	  $(held_def) splice $(TOP_ECO)/6_5_eco_edit.def $(TOP_ECO)/6_5_eco_routed.def $(TOP_ECO)/6_5_eco_route.txt \
+	    $(TOP_ECO)/6_5_eco_spliced.def && \
+	  $(top_eco_orfs) RUN_LOG_NAME_STEM=6_5_eco_apply RUN_SCRIPT=$(CURDIR)/flow/vpu_top/eco_apply.tcl run; \
+	fi
+	test -f $(TOP_ECO)/6_1_fill.odb
+	MARKER_DB=$(TOP_ECO)/6_1_fill.odb MARKER_REPORT=$(TOP_ECO_REPORTS)/6_5_eco_check.rpt \
+	  openroad -no_splash -exit flow/scripts/marker_classes.tcl > $(TOP_ECO)/6_5_eco_markers.txt 2>&1 || \
+	  { cat $(TOP_ECO)/6_5_eco_markers.txt; exit 1; }
+	grep '^marker_classes:' $(TOP_ECO)/6_5_eco_markers.txt
+	$(top_eco_orfs) RUN_LOG_NAME_STEM=6_5_eco_kept RUN_SCRIPT=$(CURDIR)/flow/vpu_top/eco_kept.tcl run > /dev/null
+	head -n 1 $(TOP_ECO)/6_5_eco_kept.txt
+	cp $(TOP_POST)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
+	cp $(TOP_POST)/6_final.sdc $(TOP_ECO)/6_final.sdc
+	$(top_eco_orfs) do-6_report
+	$(top_eco_orfs) do-gds
+	for corner in $(TOP_CORNERS); do for mode in func shift; do \
+	  $(top_eco_orfs) CORNERS=$$corner VPU_MODE=$$mode VPU_SDC_DIR=$(CURDIR)/flow/sdc \
 	    RUN_LOG_NAME_STEM=6_corner_$${corner}_$$mode RUN_SCRIPT=$(CURDIR)/flow/common/corner_report.tcl run || exit 1; \
 	done; done
 

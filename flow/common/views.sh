@@ -5,7 +5,7 @@ set -euo pipefail
 level=$1
 home=$(realpath "$2")
 out=$(realpath -m "$3")
-# the top's final database: eco after the post-route repair, or base
+# the top's final database: after its ECO stage (eco), or base
 stage=base
 [ "$level" = vpu_top ] && stage=${VPU_TOP_STAGE:-eco}
 results=$home/results/asap7/$level/$stage
