@@ -466,9 +466,12 @@ $(TOP_POST)/6_final.gds: $(TOP_BASE)/6_final.odb $(TOP_HOME)/stamps/post_route.s
 # routed again. With VPU_ECO_ROUTE = held, every other net is held as
 # fixed shapes (flow/scripts/held_def.py hold), the listed nets are routed
 # among them (flow/vpu_top/eco_route.tcl), their wires are spliced into
-# the edit's DEF (held_def.py splice) and flow/vpu_top/eco_apply.tcl
-# builds the stage's database from it; with incremental, post_eco.tcl
-# routes the listed nets in the same session with the global router's
+# the edit's DEF (held_def.py splice); with VPU_ECO_REROUTE = 1 the whole
+# block is then routed again within the gcells and layers of that wiring
+# (held_def.py guides, flow/vpu_top/eco_reroute.tcl), so that the router
+# weighs every rule between the routed nets and the held ones; and
+# flow/vpu_top/eco_apply.tcl builds the stage's database from the result.
+# With VPU_ECO_ROUTE = incremental, post_eco.tcl routes the listed nets in the same session with the global router's
 # incremental mode and the detailed router, which on the first build of
 # this stage stopped on pins without access points (DRT-1231) twice in its
 # third iteration. Then the record of the nets whose wires changed
@@ -478,11 +481,13 @@ $(TOP_POST)/6_final.gds: $(TOP_BASE)/6_final.odb $(TOP_HOME)/stamps/post_route.s
 VPU_ECO_CLOCK_SLEW := 50
 VPU_ECO_SLEW_MARGIN := 10
 VPU_ECO_ROUTE := held
+VPU_ECO_REROUTE := 1
 TOP_ECO_VARIANT ?= eco
 TOP_ECO = $(TOP_HOME)/results/asap7/vpu_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_HOME)/reports/asap7/vpu_top/$(TOP_ECO_VARIANT)
 top_eco_orfs = $(top_route_orfs) FLOW_VARIANT=$(TOP_ECO_VARIANT) NUM_CORES=$(POST_ROUTE_CORES) \
-	VPU_ECO_CLOCK_SLEW=$(VPU_ECO_CLOCK_SLEW) VPU_ECO_SLEW_MARGIN=$(VPU_ECO_SLEW_MARGIN) VPU_ECO_ROUTE=$(VPU_ECO_ROUTE)
+	VPU_ECO_CLOCK_SLEW=$(VPU_ECO_CLOCK_SLEW) VPU_ECO_SLEW_MARGIN=$(VPU_ECO_SLEW_MARGIN) VPU_ECO_ROUTE=$(VPU_ECO_ROUTE) \
+	VPU_ECO_REROUTE=$(VPU_ECO_REROUTE)
 ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
 held_def = $(PYTHON) flow/scripts/held_def.py
@@ -490,8 +495,9 @@ held_def = $(PYTHON) flow/scripts/held_def.py
 # the stamp follows the scripts and the settings
 $(TOP_HOME)/stamps/eco.stamp: FORCE
 	@mkdir -p $(@D)
-	@echo "VPU_ECO_CLOCK_SLEW=$(VPU_ECO_CLOCK_SLEW) VPU_ECO_SLEW_MARGIN=$(VPU_ECO_SLEW_MARGIN) VPU_ECO_ROUTE=$(VPU_ECO_ROUTE)" > $@.settings
-	@$(content_stamp) $@ $@.settings flow/vpu_top/post_eco.tcl flow/vpu_top/eco_route.tcl flow/vpu_top/eco_apply.tcl \
+	@echo "VPU_ECO_CLOCK_SLEW=$(VPU_ECO_CLOCK_SLEW) VPU_ECO_SLEW_MARGIN=$(VPU_ECO_SLEW_MARGIN) VPU_ECO_ROUTE=$(VPU_ECO_ROUTE) VPU_ECO_REROUTE=$(VPU_ECO_REROUTE)" > $@.settings
+	@$(content_stamp) $@ $@.settings flow/vpu_top/post_eco.tcl flow/vpu_top/eco_route.tcl flow/vpu_top/eco_reroute.tcl \
+	  flow/vpu_top/eco_apply.tcl \
 	  flow/scripts/held_def.py flow/common/corner_report.tcl flow/scripts/marker_classes.tcl \
 	  flow/vpu_top/trunk_room.tcl flow/vpu_top/trunk_lift.tcl flow/scripts/lift_guides.py
 
@@ -511,6 +517,11 @@ $(TOP_ECO)/6_final.gds: $(TOP_POST)/6_final.gds $(TOP_HOME)/stamps/eco.stamp \
 	  $(top_eco_orfs) RUN_LOG_NAME_STEM=6_5_eco_route RUN_SCRIPT=$(CURDIR)/flow/vpu_top/eco_route.tcl run && \
 	  $(held_def) splice $(TOP_ECO)/6_5_eco_edit.def $(TOP_ECO)/6_5_eco_routed.def $(TOP_ECO)/6_5_eco_route.txt \
 	    $(TOP_ECO)/6_5_eco_spliced.def && \
+	  if [ "$(VPU_ECO_REROUTE)" = 1 ]; then \
+	    $(held_def) guides $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(TOP_ECO)/6_5_eco_spliced.def \
+	      $(TOP_ECO)/6_5_eco_unrouted.def $(TOP_ECO)/6_5_eco_guides.txt && \
+	    $(top_eco_orfs) RUN_LOG_NAME_STEM=6_5_eco_reroute RUN_SCRIPT=$(CURDIR)/flow/vpu_top/eco_reroute.tcl run || exit 1; \
+	  fi && \
 	  $(top_eco_orfs) RUN_LOG_NAME_STEM=6_5_eco_apply RUN_SCRIPT=$(CURDIR)/flow/vpu_top/eco_apply.tcl run; \
 	fi
 	test -f $(TOP_ECO)/6_1_fill.odb

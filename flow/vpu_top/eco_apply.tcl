@@ -1,11 +1,12 @@
 # ECO stage of the top, held route: the result. The edit's DEF with the
-# listed nets' routing spliced in (held_def.py splice) is read into a new
-# database, checked against the edit's database, checked by the router's
+# listed nets' routing spliced in (held_def.py splice), or that block
+# routed again whole within the gcells of its wiring (eco_reroute.tcl,
+# with VPU_ECO_REROUTE = 1), is read into a new database, checked against the edit's database, checked by the router's
 # own rule check, filled and written as the stage's 6_1_fill.odb.
 foreach lef [concat [list $::env(TECH_LEF)] $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/6_5_eco_spliced.def
+read_def $::env(RESULTS_DIR)/[expr {$::env(VPU_ECO_REROUTE) ? "6_5_eco_rerouted.def" : "6_5_eco_spliced.def"}]
 
 # The supply connections are the grid's rules, which a DEF does not carry:
 # its add_global_connection lines are read from the grid's script.
@@ -25,7 +26,7 @@ set reference [[$edit getChip] getBlock]
 foreach {what count} [list instances [llength [$block getInsts]] nets [llength [$block getNets]]] {
   set expected [llength [$reference [expr {$what eq "instances" ? "getInsts" : "getNets"}]]]
   if {$count != $expected} {
-    utl::error FLW 933 "the spliced DEF has $count $what, the edit's database $expected"
+    utl::error FLW 933 "the DEF has $count $what, the edit's database $expected"
   }
 }
 # the non-default rules of the edit's nets, which the DEF carries by name
