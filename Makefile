@@ -524,21 +524,66 @@ $(TOP_ECO)/6_final.gds: $(TOP_POST)/6_final.gds $(TOP_HOME)/stamps/eco.stamp \
 	  fi && \
 	  $(top_eco_orfs) RUN_LOG_NAME_STEM=6_5_eco_apply RUN_SCRIPT=$(CURDIR)/flow/vpu_top/eco_apply.tcl run; \
 	fi
-	test -f $(TOP_ECO)/6_1_fill.odb
-	MARKER_DB=$(TOP_ECO)/6_1_fill.odb MARKER_REPORT=$(TOP_ECO_REPORTS)/6_5_eco_check.rpt \
-	  openroad -no_splash -exit flow/scripts/marker_classes.tcl > $(TOP_ECO)/6_5_eco_markers.txt 2>&1 || \
-	  { cat $(TOP_ECO)/6_5_eco_markers.txt; exit 1; }
-	grep '^marker_classes:' $(TOP_ECO)/6_5_eco_markers.txt
-	$(top_eco_orfs) RUN_LOG_NAME_STEM=6_5_eco_kept RUN_SCRIPT=$(CURDIR)/flow/vpu_top/eco_kept.tcl run > /dev/null
-	head -n 1 $(TOP_ECO)/6_5_eco_kept.txt
-	cp $(TOP_POST)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
-	cp $(TOP_POST)/6_final.sdc $(TOP_ECO)/6_final.sdc
-	$(top_eco_orfs) do-6_report
-	$(top_eco_orfs) do-gds
+	$(call top_eco_finish,$(TOP_ECO),$(TOP_ECO_REPORTS),$(top_eco_orfs),$(TOP_POST))
+
+# top_eco_finish RESULTS REPORTS ORFS INPUT: the end of an ECO round, once
+# its filled database is written: the router's markers by class, the
+# record of the nets whose wires changed, the input's SDC, the final
+# report, the GDS and the timing at each corner and mode
+define top_eco_finish
+	test -f $(1)/6_1_fill.odb
+	MARKER_DB=$(1)/6_1_fill.odb MARKER_REPORT=$(2)/6_5_eco_check.rpt \
+	  openroad -no_splash -exit flow/scripts/marker_classes.tcl > $(1)/6_5_eco_markers.txt 2>&1 || \
+	  { cat $(1)/6_5_eco_markers.txt; exit 1; }
+	grep '^marker_classes:' $(1)/6_5_eco_markers.txt
+	$(3) RUN_LOG_NAME_STEM=6_5_eco_kept RUN_SCRIPT=$(CURDIR)/flow/vpu_top/eco_kept.tcl run > /dev/null
+	head -n 1 $(1)/6_5_eco_kept.txt
+	cp $(4)/6_final.sdc $(1)/6_1_fill.sdc
+	cp $(4)/6_final.sdc $(1)/6_final.sdc
+	$(3) do-6_report
+	$(3) do-gds
 	for corner in $(TOP_CORNERS); do for mode in func shift; do \
-	  $(top_eco_orfs) CORNERS=$$corner VPU_MODE=$$mode VPU_SDC_DIR=$(CURDIR)/flow/sdc \
+	  $(3) CORNERS=$$corner VPU_MODE=$$mode VPU_SDC_DIR=$(CURDIR)/flow/sdc \
 	    RUN_LOG_NAME_STEM=6_corner_$${corner}_$$mode RUN_SCRIPT=$(CURDIR)/flow/common/corner_report.tcl run || exit 1; \
 	done; done
+endef
+
+# hold round of the ECO stage
+# flow/vpu_top/eco_hold.tcl repairs hold at WC and BC to
+# VPU_ECO_HOLD_MARGIN on the ECO stage's result, and the nets on the new
+# cells are routed among every other net's wires held fixed, with no route
+# of the whole block after it (that route moved the worst hold at BC by
+# 8 ps on the ECO stage's first build). The router's markers then show
+# whether the held route kept every rule against the held wires.
+VPU_ECO_HOLD_MARGIN := 15
+TOP_ECO_HOLD = $(TOP_HOME)/results/asap7/vpu_top/eco_hold
+TOP_ECO_HOLD_REPORTS = $(TOP_HOME)/reports/asap7/vpu_top/eco_hold
+top_eco_hold_orfs = $(top_route_orfs) FLOW_VARIANT=eco_hold NUM_CORES=$(POST_ROUTE_CORES) \
+	VPU_ECO_HOLD_MARGIN=$(VPU_ECO_HOLD_MARGIN) VPU_ECO_REROUTE=0
+
+$(TOP_HOME)/stamps/eco_hold.stamp: FORCE
+	@mkdir -p $(@D)
+	@echo "VPU_ECO_HOLD_MARGIN=$(VPU_ECO_HOLD_MARGIN)" > $@.settings
+	@$(content_stamp) $@ $@.settings flow/vpu_top/eco_hold.tcl flow/vpu_top/eco_route.tcl flow/vpu_top/eco_apply.tcl \
+	  flow/scripts/held_def.py flow/common/corner_report.tcl flow/scripts/marker_classes.tcl \
+	  flow/vpu_top/trunk_lift.tcl flow/scripts/lift_guides.py
+
+.PHONY: top-eco-hold
+top-eco-hold: $(TOP_ECO_HOLD)/6_final.gds
+
+$(TOP_ECO_HOLD)/6_final.gds: $(TOP_ECO)/6_final.gds $(TOP_HOME)/stamps/eco_hold.stamp
+	@mkdir -p $(TOP_ECO_HOLD)
+	rm -f $(TOP_ECO_HOLD)/6_5_eco_* $(TOP_ECO_HOLD)/6_1_fill.odb
+	cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO_HOLD)/6_5_eco_in.odb
+	cp $(TOP_ECO)/6_final.spef $(TOP_ECO_HOLD)/6_5_eco_in.spef
+	$(top_eco_hold_orfs) RUN_LOG_NAME_STEM=6_5_eco RUN_SCRIPT=$(CURDIR)/flow/vpu_top/eco_hold.tcl run
+	$(held_def) hold $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(TOP_ECO_HOLD)/6_5_eco_edit.def $(TOP_ECO_HOLD)/6_5_eco_nets.txt \
+	  $(TOP_ECO_HOLD)/6_5_eco_cells.txt $(TOP_ECO_HOLD)/6_5_eco_held.def $(TOP_ECO_HOLD)/6_5_eco_route.txt
+	$(top_eco_hold_orfs) RUN_LOG_NAME_STEM=6_5_eco_route RUN_SCRIPT=$(CURDIR)/flow/vpu_top/eco_route.tcl run
+	$(held_def) splice $(TOP_ECO_HOLD)/6_5_eco_edit.def $(TOP_ECO_HOLD)/6_5_eco_routed.def $(TOP_ECO_HOLD)/6_5_eco_route.txt \
+	  $(TOP_ECO_HOLD)/6_5_eco_spliced.def
+	$(top_eco_hold_orfs) RUN_LOG_NAME_STEM=6_5_eco_apply RUN_SCRIPT=$(CURDIR)/flow/vpu_top/eco_apply.tcl run
+	$(call top_eco_finish,$(TOP_ECO_HOLD),$(TOP_ECO_HOLD_REPORTS),$(top_eco_hold_orfs),$(TOP_ECO))
 
 # views for chip integration, from each level's final database
 # LANE_HOME and TOP_HOME may name read-only folders: the sessions log
