@@ -140,8 +140,8 @@ lane-picture: lane-place
 top-picture: top-place
 	flow/common/picture.sh $(BUILD)/vpu_top vpu_top doc/figures/vpu_top_placed.png
 
-# routed pictures from each level's final GDS, the top's after its ECO
-# stage
+# routed pictures from each level's final GDS, the top's after the hold
+# round of its ECO stage
 TOP_PICTURE_VARIANT ?= $(TOP_STAGE)
 PICTURES ?= doc/figures
 
@@ -258,12 +258,13 @@ results:
 	$(MAKE) --no-print-directory top-final NUM_CORES=$(RESULT_CORES)
 	$(MAKE) --no-print-directory top-post-route
 	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-eco-hold
 	$(MAKE) --no-print-directory views
 
 # the project's own checks on the routed levels; each runs, and any failure
 # fails the target
 LANE_FINAL = $(LANE_ROUTE_RESULTS)/6_final
-TOP_STAGE ?= eco
+TOP_STAGE ?= eco_hold
 TOP_FINAL = $(TOP_HOME)/results/asap7/vpu_top/$(TOP_STAGE)/6_final
 OWN_CHECKS := rules_lane rules_top flat_lane flat_top vt_lane vt_top scan_lane scan_top xcheck read_schedule clk_slew
 # the lane views that the top's slew at the lane clk pins is read with

@@ -79,8 +79,9 @@ bank, and the lane's power, are estimates.
 
 The views under ``views/`` were written from the routed lane of run
 m3-lane-route (rebuilt unchanged in run signoff-lane-s7) and the routed
-top of run top-one-pass-7, each with its clock propagated. That top is not
-signed off: its open items are listed in ``signoff/pending``.
+top of run top-eco-hold-1 (the seventh one-pass build after its ECO stage
+and the stage's hold round), each with its clock propagated. Both levels
+are signed off on those databases.
 
 Placing the unit
 ----------------
@@ -157,11 +158,11 @@ the 100 ps across the hierarchy: its link flops should be clocked within
 37.5 ps of that mean, so that the two ends of every link path are at most
 100 ps apart. The issue stage has the same budget on the operation link.
 
-On the routed top of run top-one-pass-7, flat timing at SS gave 584.7 ps
+On the routed top of run top-eco-hold-1, flat timing at SS gave 576.8 ps
 from the ``clk`` pin to the latest flop, a scale-file register, and
-440.6 ps to the earliest, with the lane clock pins within 4.4 ps of each
-other, and ``cfg_clk`` reached its flops at up to 515.4 ps. The skew
-across the hierarchy was 74.9 ps at SS and 70.4 ps at FF. The port budgets
+443.6 ps to the earliest, with the lane clock pins within 4.2 ps of each
+other, and ``cfg_clk`` reached its flops at up to 518.8 ps. The skew
+across the hierarchy was 65.1 ps at SS and 61.5 ps at FF. The port budgets
 count from the mean arrival at the port registers, which sign-off
 measured on that layout at 493.5 ps at SS (387.7 ps at TT, 325.3 ps at
 FF), with the registers within 36.6 ps of it; for ``cfg_clk``, 479.4 ps

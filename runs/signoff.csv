@@ -15,16 +15,16 @@ vpu_lane,timed_endpoints,6396
 vpu_lane,wire_length_um,88035.2
 vpu_top,bench_bf16_macs_per_lane_cycle,4
 vpu_top,bench_fp8_macs_per_lane_cycle,8
-vpu_top,cell_area_um2,5239.51
+vpu_top,cell_area_um2,5239.72
 vpu_top,core_area_um2,58655.9
 vpu_top,die_area_um2,59493.9
 vpu_top,excepted_endpoints,8
 vpu_top,exceptions,6
-vpu_top,hold_slack_ns,0.003544
+vpu_top,hold_slack_ns,0.016084
 vpu_top,max_delays_ns,0.5
 vpu_top,period_ns,1.25
 vpu_top,power_mw,270.139
 vpu_top,setup_slack_ns,0.013085
 vpu_top,synth_cells,22357
 vpu_top,timed_endpoints,29852
-vpu_top,wire_length_um,330789
+vpu_top,wire_length_um,330752

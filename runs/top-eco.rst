@@ -135,3 +135,96 @@ On the result, the flow's slew report at WC reads no pin over 320 ps;
 at TC no register clock pin is over 50 ps; the rule report reads no trunk
 wire below M6 (``rules_report: PASS``), and ``clknet_2_3_0`` keeps 4.6 um
 of M5 in pieces.
+
+Sign-off of top-eco-2 (``signoff run signoff/vpu_top.toml --record``,
+tree of ``5ebacf6`` with ``top_stage`` pointed at it, run signoff-top-s8,
+``build/signoff_top_s8``, 10 threads): ``SIGNOFF PASS vpu_top: 30
+passed``, with setup +13.1 ps and hold +3.5 ps at FF (both modes, on
+``ld_data[133]`` into ``column[2].u_column.ld_stage[5]``). Own checks
+(``build/checks_s8_top``): rule report, SLVT share, scan shift (72 chains)
+and ``clk_slew.sh`` pass; flat timing fails on hold in shift at FF,
+-0.3 ps on that path, where func at FF reads +3.5 ps, as sign-off does.
+The flat check times the input ports of shift mode against a reference
+register 3.8 ps earlier than in func (column 1's ``st_data[43]`` at
+300.4 ps); on the post-route result the same path read +5.8 and +2.1 ps.
+
+Hold round
+----------
+
+The route of the whole block in top-eco-2 took the worst hold at BC from
++11.7 ps (held route alone) to +3.5 ps. ``make top-eco-hold``
+(``flow/vpu_top/eco_hold.tcl``) repairs hold at WC and BC to 15 ps on the
+ECO stage's result and routes only the nets on the new cells among every
+other net held fixed, with no route of the whole block after it.
+
+top-eco-hold-1. Scripts of ``400b345``, 12 threads, 6 min. Two endpoints
+were under 15 ps at BC (+3.8 ps worst on the flow's session); 2 hold
+buffers. ``held_def.py`` held 34,299 nets and routed 77 regular ones: the
+4 listed, 2 more over the changed cells and nets without wires of their
+own. No violation was left among the held wires, and the router's check
+reads 483 markers, all at the edges of its windows, as on the input.
+34,370 nets kept their wires exactly, 2 not listed changed.
+
+=====================  ======================  ======================
+corner report          func                    shift
+=====================  ======================  ======================
+WC setup, hold         +13.1 ps, +40.1 ps      +468.3 ps, -239.1 ps
+TC setup, hold         +165.3 ps, +28.9 ps     +478.1 ps, -210.7 ps
+BC setup, hold         +229.2 ps, +16.1 ps     +484.5 ps, -191.2 ps
+=====================  ======================  ======================
+
+Sign-off and own checks of top-eco-hold-1 (``make views-top``, ``signoff
+run signoff/vpu_top.toml --record`` and ``make checks`` on the tree that
+makes ``eco_hold`` the top's final stage; run signoff-top-s9,
+``build/signoff_top_s9`` and ``build/checks_s9_top``):
+
+==================================  =====================================
+check                               result
+==================================  =====================================
+sign-off                            ``SIGNOFF PASS vpu_top: 30 passed``
+setup at SS                         +13.1 ps (``op_data[4]`` into the
+                                    sequencer), both modes
+hold                                +16.1 ps at FF, +28.9 ps at TT,
+                                    +40.1 ps at SS, both modes
+clock slew at TT                    40.2 ps at most (60), 0 of 6,634 pins
+slew at SS                          297.7 ps at most (320)
+port registers' arrival at SS       mean 495.1 ps, within 33.7 ps
+IR drop                             VDD 1.89%, VSS 1.62% (2%)
+DRC, LVS, routing, gate-level       pass; gate-level 24 of 24
+mutants                             30 of 30, control 14 of 20 (70%)
+views                               1,276 of 1,276 pins with arcs, 72
+                                    exempt, at each corner
+flat timing                         setup +13.1 ps, hold +8.1 ps at FF in
+                                    func and shift; insertion 576.8 ps at
+                                    SS, ``cfg_clk`` 518.8 ps; skew 65.1 ps
+                                    at SS and 61.5 ps at FF
+rule report                         PASS, 0 of each count
+SLVT share, scan shift, clk_slew    pass (0%; 72 chains; lane pins and
+                                    ports under 320 ps)
+==================================  =====================================
+
+State
+-----
+
+Both levels are signed off: the lane on run signoff-lane-s7 and the top on
+the hold round of this stage. The top's chain is the flow to its final
+report, the post-route stage (three whole-block routes), the ECO stage
+(one held route and one whole-block route within its gcells) and the hold
+round (one held route). No script of the chain names a net, instance or
+coordinate of one database. No release is made: a release is built from a
+clean checkout, which takes longer than a session.
+
+Noticed and not done:
+
+- The tree stage left column 0's ``clk_stage1`` leaf drivers beside their
+  parent at y 66 to 68 um (``4_1_cts.odb``), 30 to 55 um from their
+  registers, which placement had put at y 10 to 50 um in the west
+  column. The ECO stage moves them; the tree stage does not yet place them
+  by their loads, and the stacked-load rule of the tree stage does not yet
+  take a driver and its loads in one column.
+- The scale file's clock gate ``u_scale_file.u_gate.u_icg`` reads 86.5 ps
+  of slew at its CLK pin at TT on top-eco-2 (flow session); sign-off's
+  clock slew check counts register clock pins only.
+- ``post_eco.tcl`` repeats the post-route stage's trunk-run measure and
+  legalisation (``post_route.tcl``, ``post_route_bc.tcl``); joining them
+  changes the post-route stage's content stamp, and with it its route.

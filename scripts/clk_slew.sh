@@ -10,7 +10,7 @@ EOF
 }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-top_results=$root/build/vpu_top_route/results/asap7/vpu_top/eco
+top_results=$root/build/vpu_top_route/results/asap7/vpu_top/eco_hold
 
 netlist=$top_results/6_final.v
 spef=$top_results/6_final.spef

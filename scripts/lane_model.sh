@@ -12,7 +12,7 @@ EOF
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 lane_results=$root/build/vpu_lane_route/results/asap7/vpu_lane/base
-top_results=$root/build/vpu_top_route/results/asap7/vpu_top/eco
+top_results=$root/build/vpu_top_route/results/asap7/vpu_top/eco_hold
 
 models=$root/build/vpu_lane_route/views_timed
 modes="func shift"

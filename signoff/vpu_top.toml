@@ -5,16 +5,16 @@ design = "designs/vpu_top.json"
 # multiplied by this.
 patience = 3
 
-# the routed top after its ECO stage ("base" for the flow's own result),
-# on the lane's timed views; CI's early run points both at the
-# placed levels with -D
+# the routed top after the hold round of its ECO stage ("base" for the
+# flow's own result), on the lane's timed views; CI's early run points
+# both at the placed levels with -D
 [vars]
 top_home = "build/vpu_top_route"
 # the lane's timing views with its clock propagated, so that each arc counts
 # the lane's own tree, with its LEF and GDS (make lane-route-views); CI's
 # early run names the placed lane's
 lane_timed = "build/vpu_lane_route/views_timed"
-top_stage = "eco"
+top_stage = "eco_hold"
 
 [files]
 synth = "$top_home/results/asap7/vpu_top/base/1_2_yosys.v"

@@ -5,9 +5,10 @@ set -euo pipefail
 level=$1
 home=$(realpath "$2")
 out=$(realpath -m "$3")
-# the top's final database: after its ECO stage (eco), or base
+# the top's final database: after the hold round of its ECO stage
+# (eco_hold), or base
 stage=base
-[ "$level" = vpu_top ] && stage=${VPU_TOP_STAGE:-eco}
+[ "$level" = vpu_top ] && stage=${VPU_TOP_STAGE:-eco_hold}
 results=$home/results/asap7/$level/$stage
 root=$(cd "$(dirname "$0")/../.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
