@@ -164,9 +164,9 @@ from the ``clk`` pin to the latest flop, a scale-file register, and
 other, and ``cfg_clk`` reached its flops at up to 518.8 ps. The skew
 across the hierarchy was 65.1 ps at SS and 61.5 ps at FF. The port budgets
 count from the mean arrival at the port registers, which sign-off
-measured on that layout at 493.5 ps at SS (387.7 ps at TT, 325.3 ps at
-FF), with the registers within 36.6 ps of it; for ``cfg_clk``, 479.4 ps
-within 4.4 ps.
+measured on that layout at 495.1 ps at SS (388.9 ps at TT, 326.3 ps at
+FF), with the registers within 33.7 ps of it; for ``cfg_clk``, 482.0 ps
+within 4.6 ps.
 
 ``cfg_clk`` is made inside the unit by a clock gate on ``clk`` and has no
 port. It rises at every second rising edge of ``clk``, at the end of each
@@ -244,8 +244,8 @@ to the M9 pins is outside this limit. For IR analysis every SRAM counts
 2 mW, 64 mW for the 32 SRAMs.
 
 The worst static drop of the full sign-off runs is given below (lane from
-run m3-lane-route, top from run m3-top-eco7, try 17 after the fifth
-round of its second post-route repair and the wire-edit round). Each level is within its share, and the sum is within
+run signoff-lane-s7, top from run signoff-top-s9 on the top of run
+top-eco-hold-1). Each level is within its share, and the sum is within
 the 3% target.
 
 =========  ==========  ==========  ===============
@@ -257,8 +257,8 @@ sum        2.42%       2.11%       3.0%
 =========  ==========  ==========  ===============
 
 The same runs give 33.1 mW for one lane, of which 25.9 mW is in its four
-register files (run m2-lane-checks), and 270.1 mW for the whole unit at the sign-off power
-corner. The register-file share comes from its typical-only model, so these
+register files (run m2-lane-checks), and 270.1 mW for the whole unit at
+the sign-off power corner. The register-file share comes from its typical-only model, so these
 power figures are estimates.
 
 Scan
