@@ -134,3 +134,10 @@ top-one-pass-7,vpu_top,6_4_post_4,13.1,,6.1,,0,,,"round 4 only times round 3's r
 top-one-pass-7,vpu_top,6_final,12.7,,5.8,,0,,33459,"post_route final: corner reports func WC setup +12.7, BC hold +5.8, TC hold +15.8 ps; 8193 hold buffers, 33459 standard cells and 8 lanes; own checks (build/checks_s7_top): flat setup +12.7, hold +5.8 func and +2.1 shift at FF, insertion 584.7 ps, cfg_clk 515.4 ps, skew 74.9/70.4 ps, SLVT, scan shift (72 chains) and lane clock and pin slew pass, rule report fails (1 run, 5.5 um on M5); make views-top: 1276 of 1276 pins with arcs, 72 exempt"
 signoff-top-s7,vpu_top,post_route,12.7,,5.8,,0,,33459,"signoff run signoff/vpu_top.toml --record on top-one-pass-7 (tree of e8a9110, build/signoff_top_s7, 10 threads): SIGNOFF FAIL vpu_top: 28 passed; failed: clocks (clock slew at TT 72.9 ps against 60 ps, 24 of 6634 pins, column 0 ld_stage), electrical (3 pins over 320 ps at SS, 389.6 ps at u_scale_file.scale[1][65]/D); hold FF +5.8, TT +15.8, SS +26.4 ps; gatesim 24/24, mutants 96.7/70.0%, DRC, LVS, IR pass; its figures were not kept in runs/signoff.csv"
 ci-dry-s7b,both,ci,,,,,,,,"clean clone of 235c2a3 with an emptied environment, machine otherwise idle: make ci 27 passed, 0 failed in 11 min 58 s"
+top-eco-1,vpu_top,6_5_eco,,,,,,,,"make top-eco with the route in the edit session (global router's incremental mode, detailed_route on the routed block), scripts of 8e763a5 on top-one-pass-7's post-route result, 12 threads: edits moved 4 leaf clock buffers and stepped 2 trunk loads, repair_design 6 buffers and 2 resizes, 20 hold buffers, 62 nets to route; detailed route 969 then 435 violations, stopped by DRT-1231 (pin without access point) at the start of its third pass, twice on different untouched scan inputs; stopped by hand after 1 h 22 min"
+top-eco-held,vpu_top,6_final,13.0,,11.7,,,,33485,"make top-eco TOP_ECO_VARIANT=eco_held, held route without the whole-block route (scripts of 8e763a5 with the held mode): 186 regular nets among 34188 held, 0 violations; 445 router markers, 44 away from the checker's windows (corner spacing M2/M3); corner reports WC setup +13.0, BC hold +11.7 ps; rule report PASS; signoff --only drc,routing: routing FAIL, Corner_Spacing M2 10, M3 35 (build/signoff_eco_held_drc)"
+top-eco-2,vpu_top,6_final,13.1,,3.5,,0,,33485,"make top-eco, scripts of 5ebacf6, 12 threads, 1 h 0 min: held route, then the whole block within its gcells (8200, 747, 414, 19, 2, 0 violations, 38 min); 483 router markers, all at window edges; 14439 nets kept their wires, 19873 changed within their gcells; corner reports WC setup +13.1, BC hold +3.5, TC hold +13.2 ps; no slew miss at WC, no register clock pin over 50 ps at TC, rule report PASS"
+signoff-top-s8,vpu_top,eco,13.1,,3.5,,0,,33485,"signoff run signoff/vpu_top.toml --record on top-eco-2 (top_stage eco, tree of 5ebacf6 with rebuilt views, build/signoff_top_s8, 10 threads): SIGNOFF PASS vpu_top: 30 passed; hold +3.5 ps FF on ld_data[133]; own checks (build/checks_s8_top): flat timing FAIL hold -0.3 ps shift FF on the same path (func FF +3.5), rules, SLVT, scan shift, clk_slew pass"
+top-eco-hold-1,vpu_top,6_final,13.1,,16.1,,0,,33487,"make top-eco-hold, scripts of 400b345, 12 threads, 6 min: 2 endpoints under 15 ps at BC, 2 hold buffers, 4 nets listed and 2 over changed cells routed among 34299 held, 0 violations; 483 router markers, all at window edges; 34370 nets kept their wires, 2 changed; corner reports WC setup +13.1, BC hold +16.1, TC hold +28.9 ps"
+signoff-top-s9,vpu_top,eco_hold,13.1,,16.1,,0,,33487,"signoff run signoff/vpu_top.toml --record on top-eco-hold-1 (tree of 682bb71, build/signoff_top_s9, 10 threads): SIGNOFF PASS vpu_top: 30 passed; hold FF +16.1, TT +28.9, SS +40.1 ps; clock slew 40.2 ps at TT; slew 297.7 ps at SS; IR 1.89/1.62%; mutants 30/30, control 14/20; make views-top 1276 of 1276 pins with arcs, 72 exempt; own checks (build/checks_s9_top) all pass: flat setup +13.1, hold +8.1 ps FF func and shift, insertion 576.8, cfg_clk 518.8, skew 65.1/61.5 ps, rules, SLVT 0%, scan shift 72 chains, clk_slew"
+ci-dry-s8,both,ci,,,,,,,,"clean clone of 5ebacf6 with an emptied environment, at nice 19 beside a 12-thread route: make ci 28 passed, 0 failed in 28 min 9 s"

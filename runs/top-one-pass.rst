@@ -764,3 +764,7 @@ a trunk net's pins), all three listed in ``signoff/pending``. The runs of
 its four routes lie between two or three pins of a trunk net in one column
 or row, a class that the tree stage's rule for stacked loads does not
 take yet.
+
+The ECO stage and its hold round (run record top-eco) mend those three
+misses on the seventh attempt's routed database, and the top is signed
+off on their result (run signoff-top-s9).
