@@ -229,8 +229,9 @@ Review of release 1.0
        into a lane: 32 lane input pins of release 1.0's top exceed the
        cells' 320 ps at SS (686.1 ps at lane 7's ``scan_in[3]``).
      - serious
-     - Open on release 1.0 (``signoff/pending``). The one-pass top's
-       post-route repair sets the cells' limit on every pin.
+     - Left as it is on release 1.0. The one-pass top's post-route repair
+       sets the cells' limit on every pin, and ``scripts/clk_slew.sh``
+       passes on the top of run top-eco-hold-1.
      - ``scripts/clk_slew.sh`` at WC, TC and BC, and its test with a long
        net and an open pin.
    * - 6
@@ -238,8 +239,8 @@ Review of release 1.0
        ``scan_out`` ports of release 1.0's top exceed 320 ps at SS
        (1,031.8 ps at ``scan_out[0]``).
      - serious
-     - Open on release 1.0 (``signoff/pending``), as case 5. The one-pass
-       flow's SDC sets the cells' limit on every pin
+     - Left as it is on release 1.0, as case 5. The one-pass flow's SDC
+       sets the cells' limit on every pin
        (``flow/sdc/vpu_top.slew.sdc``), and sign-off reads it in both
        modes; the scan stitch's output buffers go beside their ports
        before the resizer.
