@@ -141,3 +141,4 @@ signoff-top-s8,vpu_top,eco,13.1,,3.5,,0,,33485,"signoff run signoff/vpu_top.toml
 top-eco-hold-1,vpu_top,6_final,13.1,,16.1,,0,,33487,"make top-eco-hold, scripts of 400b345, 12 threads, 6 min: 2 endpoints under 15 ps at BC, 2 hold buffers, 4 nets listed and 2 over changed cells routed among 34299 held, 0 violations; 483 router markers, all at window edges; 34370 nets kept their wires, 2 changed; corner reports WC setup +13.1, BC hold +16.1, TC hold +28.9 ps"
 signoff-top-s9,vpu_top,eco_hold,13.1,,16.1,,0,,33487,"signoff run signoff/vpu_top.toml --record on top-eco-hold-1 (tree of 682bb71, build/signoff_top_s9, 10 threads): SIGNOFF PASS vpu_top: 30 passed; hold FF +16.1, TT +28.9, SS +40.1 ps; clock slew 40.2 ps at TT; slew 297.7 ps at SS; IR 1.89/1.62%; mutants 30/30, control 14/20; make views-top 1276 of 1276 pins with arcs, 72 exempt; own checks (build/checks_s9_top) all pass: flat setup +13.1, hold +8.1 ps FF func and shift, insertion 576.8, cfg_clk 518.8, skew 65.1/61.5 ps, rules, SLVT 0%, scan shift 72 chains, clk_slew"
 ci-dry-s8,both,ci,,,,,,,,"clean clone of 5ebacf6 with an emptied environment, at nice 19 beside a 12-thread route: make ci 28 passed, 0 failed in 28 min 9 s"
+ci-dry-s8b,both,ci,,,,,,,,"clean clone of bf24a22 with an emptied environment, machine otherwise idle: make ci 28 passed, 0 failed in 11 min 44 s"

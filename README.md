@@ -82,7 +82,7 @@ top's testbench at six and seven lanes, `coverage` for both levels and
 the floorplan and scan check and the rule report on the placed lane;
 `signoff run --early` on both levels; and the tests that show each of the
 project's own checks failing on a bad input. A run on a clean clone of
-commit `235c2a3`, with an emptied environment, took 11 min 58 s (27
+commit `bf24a22`, with an emptied environment, took 11 min 44 s (28
 passed, 0 failed).
 
 | Command | Result |
