@@ -26,7 +26,8 @@ files of `3fb3da5`); the top from `make top-final` and `make
 top-post-route` at commit `3fb3da5` (run top-one-pass-7), then `make
 top-eco` at `5ebacf6` (run top-eco-2) and `make top-eco-hold` at
 `400b345` (run top-eco-hold-1), with the top's views, own checks and
-sign-off at `682bb71` (runs signoff-top-s9 and checks_s9_top). Both
+sign-off at `682bb71` (run signoff-top-s9, whose record row holds the
+own checks too). Both
 levels are signed off, with `--record`: `SIGNOFF PASS vpu_lane: 29
 passed` and `SIGNOFF PASS vpu_top: 30 passed`. The lane's LEF and Liberty
 came out byte-identical to release 1.0's. Nothing is open in
