@@ -296,8 +296,9 @@ checks:
 	echo "checks: all passed"
 
 # full sign-off runs of both levels, the lane first, since the top reads
-# its run
-signoff:
+# its run; both levels' results are built first (make results), where a
+# stage whose inputs have not changed is not run again
+signoff: results
 	signoff run signoff/vpu_lane.toml -j $(RESULT_CORES)
 	signoff run signoff/vpu_top.toml -j $(RESULT_CORES)
 
