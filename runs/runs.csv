@@ -142,3 +142,4 @@ top-eco-hold-1,vpu_top,6_final,13.1,,16.1,,0,,33487,"make top-eco-hold, scripts 
 signoff-top-s9,vpu_top,eco_hold,13.1,,16.1,,0,,33487,"signoff run signoff/vpu_top.toml --record on top-eco-hold-1 (tree of 682bb71, build/signoff_top_s9, 10 threads): SIGNOFF PASS vpu_top: 30 passed; hold FF +16.1, TT +28.9, SS +40.1 ps; clock slew 40.2 ps at TT; slew 297.7 ps at SS; IR 1.89/1.62%; mutants 30/30, control 14/20; make views-top 1276 of 1276 pins with arcs, 72 exempt; own checks (build/checks_s9_top) all pass: flat setup +13.1, hold +8.1 ps FF func and shift, insertion 576.8, cfg_clk 518.8, skew 65.1/61.5 ps, rules, SLVT 0%, scan shift 72 chains, clk_slew"
 ci-dry-s8,both,ci,,,,,,,,"clean clone of 5ebacf6 with an emptied environment, at nice 19 beside a 12-thread route: make ci 28 passed, 0 failed in 28 min 9 s"
 ci-dry-s8b,both,ci,,,,,,,,"clean clone of bf24a22 with an emptied environment, machine otherwise idle: make ci 28 passed, 0 failed in 11 min 44 s"
+signoff-lane-s10,vpu_lane,base,16.0,,7.4,,0,,,"clean clone of 0bc60c7 with an empty build folder on a new machine, make signoff: lane-gds 26 min on 8 threads, lane-route-views 1 min; then make views-lane and signoff run signoff/vpu_lane.toml -j 4 --out build/signoff_lane_s10 beside the top's flow (14 min together): SIGNOFF PASS vpu_lane: 29 passed, record 16 of 16 (the figures of runs/signoff.csv); LEF, rules and Liberty in build/views/vpu_lane byte-identical to views/vpu_lane"
