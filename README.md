@@ -62,12 +62,17 @@ off from a clean checkout; releases are listed in `runs/releases.csv`.
 | outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-lane-route, signoff-top-s9 |
 | sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (29 passed); vpu_top: SIGNOFF PASS (30 passed) | signoff-lane-s7, signoff-top-s9 |
 
-A clean rebuild of both levels takes about 6 h on this 15-core machine:
-the lane to GDS 27 min on 8 threads and its views 1 min, the top to its
-final report 1 h 45 min on 8 threads (1 h 27 min of it in detailed
-routing), the post-route stage 2 h 35 min on 12 threads (three rounds
-that each route the block again, then the final timing), the ECO stage
-1 h 0 min and its hold round 6 min on 12 threads.
+`make signoff` builds every stage that is not yet built, then signs off
+both levels. On a clean clone of commit `0bc60c7` with an empty build
+folder (run make-signoff-s10, on this 15-core machine), the lane took
+26 min to GDS on 8 threads and 1 min to its timed views, the top 1 h
+41 min to its final report on 8 threads, and the post-route stage 3 h
+1 min on 12 threads (2 h 35 min in run top-one-pass-7); each stage
+repeated the recorded figures. The ECO stage took 1 h 0 min and its hold
+round 6 min on 12 threads in runs top-eco-2 and top-eco-hold-1, so a
+clean `make signoff` runs about 6 h 15 min before its views and its two
+sign-off runs. The
+lane's views and sign-off, at 4 threads, took 14 min.
 
 ## Building
 
@@ -167,7 +172,12 @@ top-eco-2 and top-eco-hold-1). Release 1.0's post-route chain is kept in
 `flow/release-1.0`, outside the build and CI; it runs from a checkout of
 `61a2465`.
 
-Open: nothing in `signoff/pending`. Noticed and not done (run record
+Open: nothing in `signoff/pending`. `make signoff` has not yet run to its
+end from a clean checkout: on the clean clone of run make-signoff-s10 the
+lane signed off with the recorded figures (`SIGNOFF PASS vpu_lane: 29
+passed`, run signoff-lane-s10) and the top repeated every recorded figure
+through its post-route stage, but its ECO stage, hold round, views and
+the top's sign-off were not reached in that run. Noticed and not done (run record
 top-eco):
 
 - The tree stage places column 0's `clk_stage1` leaf drivers beside their
