@@ -88,8 +88,8 @@ top's testbench at six and seven lanes, `coverage` for both levels and
 the floorplan and scan check and the rule report on the placed lane;
 `signoff run --early` on both levels; and the tests that show each of the
 project's own checks failing on a bad input. A run on a clean clone of
-commit `bf24a22`, with an emptied environment, took 11 min 44 s (28
-passed, 0 failed).
+commit `320be64`, with an emptied environment, at nice 19 beside a
+12-thread route, took 18 min 22 s (28 passed, 0 failed).
 
 | Command | Result |
 |---|---|
