@@ -283,24 +283,35 @@ check_read_schedule = scripts/read_schedule.sh
 check_clk_slew = scripts/clk_slew.sh --netlist $(TOP_FINAL).v --spef $(TOP_FINAL).spef --lane-views $(CHECK_LANE_VIEWS) \
 	--out $(CHECKS)/clk_slew
 
-checks:
-	@mkdir -p $(CHECKS); \
-	failed=""; \
+# own_checks: runs every check of OWN_CHECKS, logs each into CHECKS and adds
+# the name of each that fails to the shell variable failed
+own_checks = mkdir -p $(CHECKS); \
 	$(foreach check,$(OWN_CHECKS),echo "checks: $(check)"; \
 	  if $(check_$(check)) > $(CHECKS)/$(check).log 2>&1; then \
 	    echo "checks: $(check) PASS: $$(tail -n 1 $(CHECKS)/$(check).log)"; \
 	  else \
 	    echo "checks: $(check) FAIL: $$(tail -n 1 $(CHECKS)/$(check).log)"; failed="$$failed $(check)"; \
-	  fi;) \
+	  fi;)
+
+checks:
+	@failed=""; \
+	$(own_checks) \
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
 	echo "checks: all passed"
 
-# full sign-off runs of both levels, the lane first, since the top reads
-# its run; both levels' results are built first (make results), where a
-# stage whose inputs have not changed is not run again
+# the design's sign-off: every result is built first (make results, where
+# a stage whose inputs have not changed is not run again), then the full
+# sign-off runs of both levels, the lane first, since the top reads its
+# run, then every own check; each runs, and any failure fails the target
+SIGNOFF_LEVELS := vpu_lane vpu_top
+
 signoff: results
-	signoff run signoff/vpu_lane.toml -j $(RESULT_CORES)
-	signoff run signoff/vpu_top.toml -j $(RESULT_CORES)
+	@failed=""; \
+	$(foreach level,$(SIGNOFF_LEVELS),echo "signoff: signoff run signoff/$(level).toml -j $(RESULT_CORES)"; \
+	  signoff run signoff/$(level).toml -j $(RESULT_CORES) || failed="$$failed $(level)";) \
+	$(own_checks) \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: SIGNOFF PASS at every level and every own check passed"
 
 # lane through the tree, routing and GDS
 # From the tree on, every stage loads the WC and BC libraries, so that hold

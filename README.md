@@ -100,8 +100,8 @@ commit `320be64`, with an emptied environment, at nice 19 beside a
 | `make top-post-route` | the top's post-route stage: rounds that time and repair at WC and BC, repair hold into `cfg_clk` at BC alone and route the block again, until timing is met and no trunk wire lies below M6 or three rounds have routed; then the final report, GDS and timing at each corner and mode (`TOP_STAGE=post_route`) |
 | `make top-eco` | the top's ECO stage on the post-route database: leaf clock buffers whose register pins miss the clock slew target at TC go to their loads, stacked loads of a trunk net with wire below M6 step sideways, `repair_design` and hold repair; only the nets on the changed cells are routed, among the other nets' wires held fixed, and the block is then routed again within the gcells of that wiring; then the record of the nets whose wires changed, the final report, GDS and timing at each corner and mode (`TOP_STAGE=eco`) |
 | `make top-eco-hold` | the ECO stage's hold round: hold repaired at WC and BC to 15 ps on the ECO stage's result, the new cells' nets routed among every other net held fixed, then the same records and reports (the default, `TOP_STAGE=eco_hold`) |
-| `make checks` | the project's own checks on the routed levels (logs in `build/checks`) |
-| `make signoff` | `make results`, then full sign-off runs of the lane and then the top; from a clean build folder it builds every stage first |
+| `make checks` | the project's own checks on the routed levels: the rule report, flat timing, the SLVT share and scan shift at each level, the four-state run, the bank read schedule and the lane clk slew (logs in `build/checks`) |
+| `make signoff` | the design's sign-off: `make results` (from a clean build folder it builds every stage first), then full sign-off runs of the lane and then the top, then every own check of `make checks`; each runs, and it fails if any of them fails |
 | `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDCs of both levels in `build/views`, with a check that every signal pin of the Liberty has a timing arc; LEF and Liberty are also kept under `views/` |
 | `make routed-pictures` | the routed layout pictures in `doc/figures` |
 | `make lane-report`, `make top-report` | counts, timing and worst paths of a stage |
