@@ -86,8 +86,12 @@ the sign-off checks `lock`, `design` and `bench` for both levels, the
 top's testbench at six and seven lanes, `coverage` for both levels and
 `mutants` for the top; the lane through global placement; the flow gate,
 the floorplan and scan check and the rule report on the placed lane;
-`signoff run --early` on both levels; and the tests that show each of the
-project's own checks failing on a bad input. A run on a clean clone of
+`signoff run --early` on both levels; the tests that show each of the
+project's own checks failing on a bad input; and a dry run of `make
+signoff` (`tests/cases/signoff_target`), which looks for every result
+step, both sign-off runs and every own check, and runs the target with
+stand-ins for the sign-off command and the checks to see that any failure
+fails it, on the project's Makefile and on two bad copies of it. A run on a clean clone of
 commit `320be64`, with an emptied environment, at nice 19 beside a
 12-thread route, took 18 min 22 s (28 passed, 0 failed).
 
