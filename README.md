@@ -27,9 +27,12 @@ top-post-route` at commit `3fb3da5` (run top-one-pass-7), then `make
 top-eco` at `5ebacf6` (run top-eco-2) and `make top-eco-hold` at
 `400b345` (run top-eco-hold-1), with the top's views, own checks and
 sign-off at `682bb71` (run signoff-top-s9, whose record row holds the
-own checks too). Both
-levels are signed off, with `--record`: `SIGNOFF PASS vpu_lane: 29
-passed` and `SIGNOFF PASS vpu_top: 30 passed`. The lane's LEF and Liberty
+own checks too). Each level's sign-off run on that build passed, with
+`--record`: `SIGNOFF PASS vpu_lane: 29 passed` and `SIGNOFF PASS vpu_top:
+30 passed`. The design is not yet signed off: that needs one `make
+signoff` from a clean checkout that rebuilds every level and gives SIGNOFF
+PASS at both levels with every own check passing, and no such run has yet
+run to its end. The lane's LEF and Liberty
 came out byte-identical to release 1.0's. Nothing is open in
 `signoff/pending`. Release 1.0 (commit `61a2465`, runs release-1.0 and
 m3-top-eco7) remains the last release, since a release is built and signed
@@ -155,8 +158,8 @@ the reference model and the testbench at six, seven and eight lanes; the
 RTL of both levels, with the top's scale selection, VSCALE write and odd
 column mended for six and seven lanes (equivalent to the previous RTL at
 eight lanes, proven with yosys, run lane-counts); the lane, rebuilt to GDS
-and signed off; the top, rebuilt to GDS and signed off, with every own
-check passing; the top's timing models, whose AXI4-Lite pins now carry
+with its sign-off run passing; the top, rebuilt to GDS, with its
+sign-off run and every own check passing; the top's timing models, whose AXI4-Lite pins now carry
 arcs related to `clk`, with a check in `make views` that every signal pin
 has one; the rule report, which now counts the nets into the lanes' clock
 pins as trunk (no trunk wire of the top lies below M6 on this build); the
@@ -176,8 +179,9 @@ top-eco-2 and top-eco-hold-1). Release 1.0's post-route chain is kept in
 `flow/release-1.0`, outside the build and CI; it runs from a checkout of
 `61a2465`.
 
-Open: nothing in `signoff/pending`. `make signoff` has not yet run to its
-end from a clean checkout: on the clean clone of run make-signoff-s10 the
+Open: nothing in `signoff/pending`. The design's sign-off: `make signoff`,
+which builds every result, runs both levels' sign-off and every own check,
+has not yet run to its end from a clean checkout: on the clean clone of run make-signoff-s10 the
 lane signed off with the recorded figures (`SIGNOFF PASS vpu_lane: 29
 passed`, run signoff-lane-s10) and the top repeated every recorded figure
 through its post-route stage, but its ECO stage, hold round, views and
