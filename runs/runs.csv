@@ -146,3 +146,4 @@ signoff-lane-s10,vpu_lane,base,16.0,,7.4,,0,,,"clean clone of 0bc60c7 with an em
 make-signoff-s10,vpu_top,5_2_route,,,,0,0,,,"the same make signoff on the clean clone of 0bc60c7: top-final 1 h 41 min on 8 threads, detailed route 9930/1035/566/2/2/0 as top-one-pass-7"
 make-signoff-s10,vpu_top,post_route,12.7,,5.8,,0,,,"top-post-route 3 h 1 min on 12 threads (top-one-pass-7: 2 h 35 min): rounds routed +6.2/-24.0, +26.5/+1.0, +5.7/-2.0 ps setup/hold, round 4 missed +13.1/+6.1 ps, 398 router markers, corner reports WC setup +12.7, BC hold +5.8, TC hold +15.8 ps, each as top-one-pass-7; the ECO stage started at 3 h 12 min into the run and was ended by the session's stop, so the hold round, make views and both sign-off runs of make signoff were not reached"
 ci-dry-s10,both,ci,,,,,,,,"clean clone of 320be64 with an emptied environment, at nice 19 beside the 12-thread ECO stage of make-signoff-s10: .ci/run, make ci 28 passed, 0 failed in 18 min 22 s"
+ci-dry-s11,,,,,,,,,,"clean clone of 12f59b1, env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=/nonexistent .ci/run at nice 19 beside the 12-thread ECO stage of make-signoff-s11: ci: 29 passed, 0 failed in 16 min 9 s; ci-test-signoff_target passed in 0 s (on f25f8ad's Makefile, before the mend, the same test fails: none of the eleven own checks is in make signoff)"

@@ -95,8 +95,8 @@ signoff` (`tests/cases/signoff_target`), which looks for every result
 step, both sign-off runs and every own check, and runs the target with
 stand-ins for the sign-off command and the checks to see that any failure
 fails it, on the project's Makefile and on two bad copies of it. A run on a clean clone of
-commit `320be64`, with an emptied environment, at nice 19 beside a
-12-thread route, took 18 min 22 s (28 passed, 0 failed).
+commit `12f59b1`, with an emptied environment, at nice 19 beside a
+12-thread ECO stage, took 16 min 9 s (29 passed, 0 failed; run ci-dry-s11).
 
 | Command | Result |
 |---|---|
