@@ -147,3 +147,8 @@ make-signoff-s10,vpu_top,5_2_route,,,,0,0,,,"the same make signoff on the clean 
 make-signoff-s10,vpu_top,post_route,12.7,,5.8,,0,,,"top-post-route 3 h 1 min on 12 threads (top-one-pass-7: 2 h 35 min): rounds routed +6.2/-24.0, +26.5/+1.0, +5.7/-2.0 ps setup/hold, round 4 missed +13.1/+6.1 ps, 398 router markers, corner reports WC setup +12.7, BC hold +5.8, TC hold +15.8 ps, each as top-one-pass-7; the ECO stage started at 3 h 12 min into the run and was ended by the session's stop, so the hold round, make views and both sign-off runs of make signoff were not reached"
 ci-dry-s10,both,ci,,,,,,,,"clean clone of 320be64 with an emptied environment, at nice 19 beside the 12-thread ECO stage of make-signoff-s10: .ci/run, make ci 28 passed, 0 failed in 18 min 22 s"
 ci-dry-s11,,,,,,,,,,"clean clone of 12f59b1, env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=/nonexistent .ci/run at nice 19 beside the 12-thread ECO stage of make-signoff-s11: ci: 29 passed, 0 failed in 16 min 9 s; ci-test-signoff_target passed in 0 s (on f25f8ad's Makefile, before the mend, the same test fails: none of the eleven own checks is in make signoff)"
+make-signoff-s11,vpu_top,eco,13.1,,3.5,,0,,33485,"make signoff on the clean clone of make-signoff-s10 checked out at 905e355 (git status clean; from 0bc60c7 only the Makefile, README and runs.csv differ), the same build folder, the locked limits linked beside the clone, started 04:36:31: lane-gds, lane-route-views, top-final and top-post-route ran nothing but the flow's GDS merges and the lane's timed views again (1 min); top-eco from its start, 12 threads, 59 min 40 s: 33 cells, 62 nets, 186 nets routed among held wires to 0 violations, 483 router markers all at window edges, 14439 nets kept their wires and 19873 changed, corner reports WC setup +13.1, BC hold +3.5, TC hold +13.2 ps, as top-eco-2"
+make-signoff-s11,vpu_top,eco_hold,13.1,,16.1,,0,,33487,"the same make signoff: top-eco-hold about 8 min on 12 threads, 2 nets changed, 0 violations among held wires, 483 markers, corner reports WC setup +13.1, BC hold +16.1, TC hold +28.9 ps, as top-eco-hold-1; make views 2 min: LEF, Liberty at WC, TC and BC and the rule reports (PASS at both levels) byte-identical to views/, 1276 of 1276 top and 199 of 199 lane signal pins with arcs"
+make-signoff-s11,vpu_lane,base,16.0,,7.4,,0,2095.6,,"the same make signoff, signoff run signoff/vpu_lane.toml -j 8, 363 s: SIGNOFF PASS vpu_lane: 30 passed; not applicable: frozen, antenna, levels, faults; lock 2 of 2, rebuilt views 4 of 4, record 16 of 16; setup +16.0 ps SS, hold +7.4 ps FF, 33.1 mW, IR 0.53% VDD and 0.49% VSS, gate-level 24 of 24, coverage 100% lines and branches"
+make-signoff-s11,vpu_top,eco_hold,13.1,,16.1,,0,5239.7,,"the same make signoff, signoff run signoff/vpu_top.toml -j 8, 1335 s: SIGNOFF PASS vpu_top: 31 passed; not applicable: frozen, antenna, faults; lock 2 of 2, rebuilt views 4 of 4, record 17 of 17 (the figures of runs/signoff.csv); setup +13.1 ps SS, hold +16.1 ps FF, +28.9 TT, +40.1 SS, the same in shift; slew 297.7 ps at SS; clock slew 40.2 ps at TT, 0 of 6634 pins over; 270.14 mW; IR 1.89% VDD and 1.62% VSS; gate-level 24 of 24; mutants 96.7%, control 70.0% (the limit); DRC on 125 of 624 windows"
+make-signoff-s11,vpu_top,checks,13.1,,8.1,,,,,"the same make signoff, its own checks (build/checks), 8 min: all eleven pass; rule report PASS at both levels; flat setup +13.1 ps SS, hold +8.1 ps FF in func and shift; clk insertion 576.8 ps SS, skew 65.1 ps SS and 61.5 ps FF; cfg_clk insertion 518.8 ps; SLVT 0% at both levels; scan shift lane 8 chains, top 72 chains (6630 of 6630 scan flops); four-state run; bank read schedule 12 runs, 557984 reads, 0 errors; lane clk slew; make signoff exit 0 at 06:23:30, 1 h 47 min after its start: signoff: SIGNOFF PASS at every level and every own check passed (excerpt in runs/make-signoff-s11.txt)"

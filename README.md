@@ -20,62 +20,65 @@ west column. The channels between lanes carry wires only.
 
 ## Targets and results
 
-The figures below come from one build from an empty build folder: the
-lane from `make lane-gds` (run signoff-lane-s7, at the lane's unchanged
-files of `3fb3da5`); the top from `make top-final` and `make
-top-post-route` at commit `3fb3da5` (run top-one-pass-7), then `make
-top-eco` at `5ebacf6` (run top-eco-2) and `make top-eco-hold` at
-`400b345` (run top-eco-hold-1), with the top's views, own checks and
-sign-off at `682bb71` (run signoff-top-s9, whose record row holds the
-own checks too). Each level's sign-off run on that build passed, with
-`--record`: `SIGNOFF PASS vpu_lane: 29 passed` and `SIGNOFF PASS vpu_top:
-30 passed`. The design is not yet signed off: that needs one `make
-signoff` from a clean checkout that rebuilds every level and gives SIGNOFF
-PASS at both levels with every own check passing, and no such run has yet
-run to its end. The lane's LEF and Liberty
-came out byte-identical to release 1.0's. Nothing is open in
-`signoff/pending`. Release 1.0 (commit `61a2465`, runs release-1.0 and
-m3-top-eco7) remains the last release, since a release is built and signed
-off from a clean checkout; releases are listed in `runs/releases.csv`.
+The design is signed off at commit `905e355` by `make signoff` (run
+make-signoff-s11): on a clean clone of that commit it built what was not
+yet built, ran both levels' sign-off and every own check, and exited 0
+with `SIGNOFF PASS vpu_lane: 30 passed`, `SIGNOFF PASS vpu_top: 31
+passed` and all eleven own checks passing (its summary lines are in
+`runs/make-signoff-s11.txt`). Its build folder was that of
+run make-signoff-s10, the same `make signoff` started on a clean clone
+of `0bc60c7` with an empty build folder and ended by a session's stop in
+the top's ECO stage; between the two commits only the Makefile's
+`signoff` target and the documents differ. So the lane, the top to its
+post-route stage, the ECO stage, its hold round, the views, the two
+sign-off runs and the own checks all come from the committed files, in
+two runs of `make signoff` on one build folder; no single uninterrupted
+run from an empty folder has been made. Each figure repeats the one
+recorded before from the same files (runs signoff-lane-s7,
+top-one-pass-7, top-eco-2, top-eco-hold-1 and signoff-top-s9), sign-off's
+record item matched every figure of `runs/signoff.csv` (16 of 16 and 17
+of 17), and the rebuilt LEF and Liberty of both levels are byte-identical
+to those under `views/`. Nothing is open in `signoff/pending`. Release
+1.0 (commit `61a2465`, runs release-1.0 and m3-top-eco7) remains the last
+release; releases are listed in `runs/releases.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock at SS, lane | 1.25 ns, setup met | +16.0 ps at sign-off, 5% OCV, 40 ps uncertainty | signoff-lane-s7 |
-| hold, lane | met at SS and FF | +7.4 ps at sign-off | signoff-lane-s7 |
-| clock at SS, top | 1.25 ns, setup met | +13.1 ps at sign-off; flat +13.1 ps | signoff-top-s9 |
-| hold, top | met at SS and FF | +16.1 ps at FF, +28.9 ps at TT, +40.1 ps at SS at sign-off, the same in shift; flat +8.1 ps at FF in func and shift | signoff-top-s9 |
+| clock at SS, lane | 1.25 ns, setup met | +16.0 ps at sign-off, 5% OCV, 40 ps uncertainty | signoff-lane-s7, make-signoff-s11 |
+| hold, lane | met at SS and FF | +7.4 ps at sign-off | signoff-lane-s7, make-signoff-s11 |
+| clock at SS, top | 1.25 ns, setup met | +13.1 ps at sign-off; flat +13.1 ps | signoff-top-s9, make-signoff-s11 |
+| hold, top | met at SS and FF | +16.1 ps at FF, +28.9 ps at TT, +40.1 ps at SS at sign-off, the same in shift; flat +8.1 ps at FF in func and shift | signoff-top-s9, make-signoff-s11 |
 | FP8 MACs per lane cycle | at least 8 | 8.0 | bench `+test=workload` |
 | BF16 MACs per lane cycle | at least 4 | 4.0 | bench `+test=workload` |
 | accumulator read to write-back | at most 8 cycles | 7, lane assertion in every bench run | bench |
 | lane count N | 6 to 8, nearest 169,000 placed | 8 laid out; the bench passes at 6, 7 and 8 (`scripts/bench_lanes.sh`) | m1-top-place, lane-counts |
-| SLVT share | at most 25% | 0% at both levels (LVT only) | signoff-lane-s7, top-eco-hold-1 |
-| clk insertion delay | at most 595 ps | 576.8 ps at SS (a scale-file register) | top-eco-hold-1 |
-| cfg_clk insertion delay | at most 714 ps | 518.8 ps at SS | top-eco-hold-1 |
-| skew across the hierarchy | at most 100 ps | 65.1 ps at SS, 61.5 ps at FF | top-eco-hold-1 |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.53%, top 1.89% (VDD) at sign-off | signoff-lane-s7, signoff-top-s9 |
-| slew | at most 320 ps (the cells' limit) | 297.7 ps at SS inside the top at sign-off; lane input pins and ports pass (`scripts/clk_slew.sh`) | signoff-top-s9, top-eco-hold-1 |
-| clock slew | sign-off's limits | 40.2 ps at most at TT (60 ps), 0 of 6,634 clock pins over | signoff-top-s9 |
-| rule report | zero of each count | 0 of each count at both levels; no trunk wire below M6 at the top | signoff-lane-s7, top-eco-hold-1 |
-| scan shift | every chain | lane 8 chains of 174 and 175; routed top 72 chains (828 and 829 in the top) | signoff-lane-s7, top-eco-hold-1 |
-| four-state run of the top | no control output unknown after reset | pass | `scripts/xcheck.sh`, signoff-lane-s7 |
-| bank read schedule | every bank read as the specification times it | pass: 557,984 reads in 12 runs, 0 errors | `scripts/read_schedule.sh`, signoff-lane-s7 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff-lane-s7, signoff-top-s9 |
-| gate-level simulation | every run from random and all-ones starts | 24 of 24 at each level | signoff-lane-s7, signoff-top-s9 |
-| timing arcs in the views | every signal pin | 1,276 of 1,276 top pins and 199 of 199 lane pins, each with the listed exemptions | top-eco-hold-1 |
-| outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-lane-route, signoff-top-s9 |
-| sign-off | SIGNOFF PASS at both levels | vpu_lane: SIGNOFF PASS (29 passed); vpu_top: SIGNOFF PASS (30 passed) | signoff-lane-s7, signoff-top-s9 |
+| SLVT share | at most 25% | 0% at both levels (LVT only) | signoff-lane-s7, top-eco-hold-1, make-signoff-s11 |
+| clk insertion delay | at most 595 ps | 576.8 ps at SS (a scale-file register) | top-eco-hold-1, make-signoff-s11 |
+| cfg_clk insertion delay | at most 714 ps | 518.8 ps at SS | top-eco-hold-1, make-signoff-s11 |
+| skew across the hierarchy | at most 100 ps | 65.1 ps at SS, 61.5 ps at FF | top-eco-hold-1, make-signoff-s11 |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.53%, top 1.89% (VDD) at sign-off | signoff-lane-s7, signoff-top-s9, make-signoff-s11 |
+| slew | at most 320 ps (the cells' limit) | 297.7 ps at SS inside the top at sign-off; lane input pins and ports pass (`scripts/clk_slew.sh`) | signoff-top-s9, top-eco-hold-1, make-signoff-s11 |
+| clock slew | sign-off's limits | 40.2 ps at most at TT (60 ps), 0 of 6,634 clock pins over | signoff-top-s9, make-signoff-s11 |
+| rule report | zero of each count | 0 of each count at both levels; no trunk wire below M6 at the top | signoff-lane-s7, top-eco-hold-1, make-signoff-s11 |
+| scan shift | every chain | lane 8 chains of 174 and 175; routed top 72 chains (828 and 829 in the top) | signoff-lane-s7, top-eco-hold-1, make-signoff-s11 |
+| four-state run of the top | no control output unknown after reset | pass | `scripts/xcheck.sh`, signoff-lane-s7, make-signoff-s11 |
+| bank read schedule | every bank read as the specification times it | pass: 557,984 reads in 12 runs, 0 errors | `scripts/read_schedule.sh`, signoff-lane-s7, make-signoff-s11 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff-lane-s7, signoff-top-s9, make-signoff-s11 |
+| gate-level simulation | every run from random and all-ones starts | 24 of 24 at each level | signoff-lane-s7, signoff-top-s9, make-signoff-s11 |
+| timing arcs in the views | every signal pin | 1,276 of 1,276 top pins and 199 of 199 lane pins, each with the listed exemptions | top-eco-hold-1, make-signoff-s11 |
+| outline goals | lane 5,016.5 um2, top 60,450 um2 | 5,016.5 and 59,494 um2 | m3-lane-route, signoff-top-s9, make-signoff-s11 |
+| sign-off | `make signoff`: SIGNOFF PASS at every level, and every own check passes | vpu_lane: SIGNOFF PASS (30 passed); vpu_top: SIGNOFF PASS (31 passed); 11 of 11 own checks pass; exit 0 | make-signoff-s11 |
 
-`make signoff` builds every stage that is not yet built, then signs off
-both levels. On a clean clone of commit `0bc60c7` with an empty build
-folder (run make-signoff-s10, on this 15-core machine), the lane took
-26 min to GDS on 8 threads and 1 min to its timed views, the top 1 h
-41 min to its final report on 8 threads, and the post-route stage 3 h
-1 min on 12 threads (2 h 35 min in run top-one-pass-7); each stage
-repeated the recorded figures. The ECO stage took 1 h 0 min and its hold
-round 6 min on 12 threads in runs top-eco-2 and top-eco-hold-1, so a
-clean `make signoff` runs about 6 h 15 min before its views and its two
-sign-off runs. The
-lane's views and sign-off, at 4 threads, took 14 min.
+`make signoff` builds every stage that is not yet built, then runs both
+levels' sign-off and every own check. On this 15-core machine, from a
+clean clone of `0bc60c7` with an empty build folder (run
+make-signoff-s10), the lane took 26 min to GDS on 8 threads and 1 min to
+its timed views, the top 1 h 41 min to its final report on 8 threads, and
+the post-route stage 3 h 1 min on 12 threads. Resumed at `905e355` on the
+same build folder (run make-signoff-s11), the ECO stage took 59 min 40 s
+and its hold round about 8 min on 12 threads, the views 2 min, the lane's
+sign-off 6 min and the top's 22 min on 8 threads, and the own checks 8
+min. A clean `make signoff` so takes about 7 h on this machine.
 
 ## Building
 
@@ -157,9 +160,10 @@ block-scale rule, the columns and the scale file for six to eight lanes;
 the reference model and the testbench at six, seven and eight lanes; the
 RTL of both levels, with the top's scale selection, VSCALE write and odd
 column mended for six and seven lanes (equivalent to the previous RTL at
-eight lanes, proven with yosys, run lane-counts); the lane, rebuilt to GDS
-with its sign-off run passing; the top, rebuilt to GDS, with its
-sign-off run and every own check passing; the top's timing models, whose AXI4-Lite pins now carry
+eight lanes, proven with yosys, run lane-counts); the lane and the top,
+rebuilt to GDS, and the design's sign-off (`make signoff`
+at `905e355`, run make-signoff-s11: SIGNOFF PASS at both levels and every
+own check passing); the top's timing models, whose AXI4-Lite pins now carry
 arcs related to `clk`, with a check in `make views` that every signal pin
 has one; the rule report, which now counts the nets into the lanes' clock
 pins as trunk (no trunk wire of the top lies below M6 on this build); the
@@ -179,13 +183,11 @@ top-eco-2 and top-eco-hold-1). Release 1.0's post-route chain is kept in
 `flow/release-1.0`, outside the build and CI; it runs from a checkout of
 `61a2465`.
 
-Open: nothing in `signoff/pending`. The design's sign-off: `make signoff`,
-which builds every result, runs both levels' sign-off and every own check,
-has not yet run to its end from a clean checkout: on the clean clone of run make-signoff-s10 the
-lane signed off with the recorded figures (`SIGNOFF PASS vpu_lane: 29
-passed`, run signoff-lane-s10) and the top repeated every recorded figure
-through its post-route stage, but its ECO stage, hold round, views and
-the top's sign-off were not reached in that run. Noticed and not done (run record
+Open: nothing in `signoff/pending`. The design's sign-off by `make
+signoff` ran in two runs on one build folder (make-signoff-s10 from an
+empty folder up to the ECO stage, make-signoff-s11 from the ECO stage to
+its end); no single uninterrupted run from an empty folder, about 7 h,
+has been made. Noticed and not done (run record
 top-eco):
 
 - The tree stage places column 0's `clk_stage1` leaf drivers beside their
