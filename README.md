@@ -29,7 +29,7 @@ passed` and all eleven own checks passing (its summary lines are in
 run make-signoff-s10, the same `make signoff` started on a clean clone
 of `0bc60c7` with an empty build folder and ended by a session's stop in
 the top's ECO stage; between the two commits only the Makefile's
-`signoff` target and the documents differ. So the lane, the top to its
+`signoff` and `checks` recipes and the documents differ. So the lane, the top to its
 post-route stage, the ECO stage, its hold round, the views, the two
 sign-off runs and the own checks all come from the committed files, in
 two runs of `make signoff` on one build folder; no single uninterrupted
