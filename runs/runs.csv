@@ -152,3 +152,4 @@ make-signoff-s11,vpu_top,eco_hold,13.1,,16.1,,0,,33487,"the same make signoff: t
 make-signoff-s11,vpu_lane,base,16.0,,7.4,,0,2095.6,,"the same make signoff, signoff run signoff/vpu_lane.toml -j 8, 363 s: SIGNOFF PASS vpu_lane: 30 passed; not applicable: frozen, antenna, levels, faults; lock 2 of 2, rebuilt views 4 of 4, record 16 of 16; setup +16.0 ps SS, hold +7.4 ps FF, 33.1 mW, IR 0.53% VDD and 0.49% VSS, gate-level 24 of 24, coverage 100% lines and branches"
 make-signoff-s11,vpu_top,eco_hold,13.1,,16.1,,0,5239.7,,"the same make signoff, signoff run signoff/vpu_top.toml -j 8, 1335 s: SIGNOFF PASS vpu_top: 31 passed; not applicable: frozen, antenna, faults; lock 2 of 2, rebuilt views 4 of 4, record 17 of 17 (the figures of runs/signoff.csv); setup +13.1 ps SS, hold +16.1 ps FF, +28.9 TT, +40.1 SS, the same in shift; slew 297.7 ps at SS; clock slew 40.2 ps at TT, 0 of 6634 pins over; 270.14 mW; IR 1.89% VDD and 1.62% VSS; gate-level 24 of 24; mutants 96.7%, control 70.0% (the limit); DRC on 125 of 624 windows"
 make-signoff-s11,vpu_top,checks,13.1,,8.1,,,,,"the same make signoff, its own checks (build/checks), 8 min: all eleven pass; rule report PASS at both levels; flat setup +13.1 ps SS, hold +8.1 ps FF in func and shift; clk insertion 576.8 ps SS, skew 65.1 ps SS and 61.5 ps FF; cfg_clk insertion 518.8 ps; SLVT 0% at both levels; scan shift lane 8 chains, top 72 chains (6630 of 6630 scan flops); four-state run; bank read schedule 12 runs, 557984 reads, 0 errors; lane clk slew; make signoff exit 0 at 06:23:30, 1 h 47 min after its start: signoff: SIGNOFF PASS at every level and every own check passed (excerpt in runs/make-signoff-s11.txt)"
+ci-dry-s11b,,,,,,,,,,"clean clone of 2641492, env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=/nonexistent .ci/run, alone on the machine: ci: 29 passed, 0 failed in 19 min 4 s"

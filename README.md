@@ -98,8 +98,8 @@ signoff` (`tests/cases/signoff_target`), which looks for every result
 step, both sign-off runs and every own check, and runs the target with
 stand-ins for the sign-off command and the checks to see that any failure
 fails it, on the project's Makefile and on two bad copies of it. A run on a clean clone of
-commit `12f59b1`, with an emptied environment, at nice 19 beside a
-12-thread ECO stage, took 16 min 9 s (29 passed, 0 failed; run ci-dry-s11).
+commit `2641492`, with an emptied environment, alone on this machine,
+took 19 min 4 s (29 passed, 0 failed; run ci-dry-s11b).
 
 | Command | Result |
 |---|---|
